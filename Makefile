@@ -135,6 +135,8 @@ $(BUILD)/images/route.png: $(BUILD)/5_4_eco.odb flow/image.tcl
 clean:
 	rm -rf $(BUILD)
 
+include eco/revision_b.mk
+
 include tests/tests.mk
 
 include checks.mk

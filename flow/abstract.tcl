@@ -1,7 +1,10 @@
 # Hand-off views of the routed block: abstract, netlist, parasitics and the constraints of each mode
+# DATABASE and CONSTRAINTS name another revision's database and SDC folder.
 
 source flow/kit.tcl
-read_db $build/5_4_eco.odb
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/5_4_eco.odb"}]
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]
+read_db $database
 set views $build/views
 file mkdir $views
 
@@ -23,6 +26,6 @@ set ::clock_tree_built 1
 foreach mode {func shift_bcast shift_serial} {
   set_mode $mode
   define_scene $mode -mode $mode -liberty $slow_libs
-  read_sdc -mode $mode constraints/$mode.sdc
+  read_sdc -mode $mode $constraints/$mode.sdc
   write_sdc -mode $mode $views/rs_frame_dec_$mode.sdc
 }

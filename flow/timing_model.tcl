@@ -1,4 +1,5 @@
 # Liberty view of the routed block at one corner: CORNER=slow|typ|fast
+# DATABASE names another revision's database.
 
 set build $::env(BUILD)
 set corner $::env(CORNER)
@@ -17,7 +18,7 @@ read_liberty $kit/sg13g2_stdcell/lib/[lindex $files 0].lib
 foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${sram}_[lindex $files 1].lib
 }
-read_db $build/5_4_eco.odb
+read_db [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/5_4_eco.odb"}]
 read_spef $views/rs_frame_dec_$corner.spef
 
 # The functional constraints without their port drivers, which the model

@@ -24,9 +24,10 @@ step() {
   fi
 }
 
-# reference model and vectors
+# reference model, vectors and the ECO's own check
 step model python3 -m pytest -q model/
 step vectors python3 model/make_cases.py --check
+step eco_checks python3 -m pytest -q tests/eco
 
 # unit benches
 for runner in tb/unit/run_*.sh; do
@@ -41,6 +42,10 @@ step flow make ci-flow
 step early make early
 step targets make check-targets
 step equivalence make equivalence
+
+# revision B: the ECO on the routed database and the area of its hold cells
+step revision_b make eco-b
+step revision_b_hold_area make hold-area-b
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG = signoff/rs_frame_dec.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: test bench units model signoff-sources early ci-flow ci
+.PHONY: test bench units model signoff-sources early ci-flow ci signoff
 
 model:
 	python3 -m pytest -q model/
@@ -30,3 +30,16 @@ ci-flow: eco
 
 ci:
 	tests/ci.sh
+
+# Both revisions from this checkout to GDS and hand-off views, the whole
+# sign-off of each, one after the other, and the project's own layout
+# checks. It runs for hours and outside CI; every step runs, and the
+# target fails if any of them failed.
+SIGNOFF_CORES ?= 6
+signoff:
+	$(MAKE) views views-b
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/rs_frame_dec || status=1; \
+	signoff run signoff/rs_frame_dec_b.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/rs_frame_dec-b || status=1; \
+	for check in scan-flush clock-report equivalence equivalence-b hold-area-b; do $(MAKE) $$check || status=1; done; \
+	exit $$status

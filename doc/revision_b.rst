@@ -1,0 +1,86 @@
+Revision B
+==========
+
+Revision B is the automotive stepping of ``rs_frame_dec``. Its function,
+ports, clocks and floorplan are revision A's. It tightens two limits and is
+made by a scripted ECO on revision A's routed database, so that both
+revisions can be delivered from one set of masks up to the metal and cell
+changes that the ECO needs.
+
+Limits
+------
+
+====================================  ============  ============
+Limit                                 Revision A    Revision B
+====================================  ============  ============
+Hold uncertainty, both clocks         40 ps         60 ps
+Max transition, data nets             1.2 ns        0.75 ns
+Max transition, clock nets            0.5 ns        0.5 ns
+Hold cells added                      --            under 2% of the cell area
+Cells added                           --            at most 2% (3,922)
+Cells moved                           --            at most 5% (9,806)
+Setup, both clocks                    met           met
+====================================  ============  ============
+
+The cell counts are shares of revision A's 196,131 placed cells, fill cells
+left out. Every other limit, port budget and timing exception is revision
+A's. The constraints of each mode are in ``eco/constraints/``: each reads
+revision A's file for that mode and then ``revision_b.sdc``, which sets the
+hold uncertainty and the data-net transition limit.
+
+What stays as it was
+--------------------
+
+The ECO starts from revision A's ``5_4_eco`` database and its extracted
+parasitics. The logic, the clock trees, the macros, the pins, the outline and
+the power grid are frozen:
+
+* Every clock net and every cell that drives one is marked do-not-touch, so
+  that the repairs neither size nor buffer the trees.
+* Only sizing, buffers and pin swaps are used. Setup repair, if any is
+  needed, is kept from rebuilding logic and from its last-gasp moves, which
+  would change the clock tree, and no register is copied.
+* Cells that the repair left alone are locked while the new and resized
+  cells are legalised, so only those move.
+* Only the nets whose pins changed, or whose cells moved or were resized,
+  lose their wires and are routed again. The supply nets are not touched.
+
+Sign-off holds the final layout to the start with ``[frozen]`` in
+``signoff/rs_frame_dec_b.toml`` (ports, logic, clock tree, pins, pin order and
+outline), and its goals bound the cells added and moved. The own check
+``make equivalence-b`` proves revision B's layout netlist equal to revision
+A's, register by register, with the scan ports free, and ``make hold-area-b``
+measures the hold cells that revision B added against its standard-cell area.
+
+The ECO
+-------
+
+``eco/hold_slew.tcl`` runs five times (``make eco-b``): first on revision A's
+database (``6_1_eco``), then each time on the round before with its new wires
+extracted (``6_2_eco`` to ``6_5_eco``), since a net that the router leads round
+a crowded area shows its transition only once extracted. Each round:
+
+1. Reads the database and its parasitics at the three corners, with revision
+   B's constraints in functional and broadcast-shift mode.
+2. Sizes up, one step a pass in the same cell family, the drivers of nets
+   whose transition is above 90% of 0.75 ns. A larger driver keeps the net's
+   wire, where a buffer needs new wires.
+3. Repairs transition and load with 10% in hand, then hold 20 ps past the
+   60 ps uncertainty (70 ps more into the SRAMs, as in revision A), with the
+   hold cells capped at 1.5% of the instances. Setup is repaired only where
+   it misses.
+4. Legalises the new and resized cells, routes the touched nets again, and
+   moves cells off any marker that the router cannot clear.
+5. Refills the rows, writes the database, extracts the new wires and reports
+   slack, transition and the fill of the key-equation rows.
+
+The incremental global route is given the full track capacity of each layer.
+With the capacity cuts that the session found, it took the key-equation
+fences and the spines as full and led new nets round them at up to 13 times
+their length. Even at full capacity, new nets along the spines were led round,
+which is why drivers are sized up before any buffer is added.
+
+Results
+-------
+
+See ``runs/revision_b.rst``.

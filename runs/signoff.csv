@@ -1,0 +1,15 @@
+name,figure,value
+rs_frame_dec,bench_frame_cycles,131773
+rs_frame_dec,cell_area_um2,2.84063e+06
+rs_frame_dec,core_area_um2,7.13551e+06
+rs_frame_dec,die_area_um2,7.24387e+06
+rs_frame_dec,excepted_endpoints,30376
+rs_frame_dec,exceptions,21
+rs_frame_dec,hold_slack_ns,0.088186
+rs_frame_dec,max_delays_ns,7.692
+rs_frame_dec,period_ns,7.692
+rs_frame_dec,power_mw,123.514
+rs_frame_dec,setup_slack_ns,0.334479
+rs_frame_dec,synth_cells,157441
+rs_frame_dec,timed_endpoints,148079
+rs_frame_dec,wire_length_um,1.59162e+07
