@@ -29,3 +29,4 @@ reference = $(SYNTHESIS) ref --top $(1) $(addprefix --lib ,$(2)) $(addprefix --r
 EQUIVALENCE = eqcheck --config
 EQUIVALENCE_JOB = tools/eqcheck.yaml
 EQUIVALENCE_LAYOUT_JOB = tools/eqcheck_layout.yaml
+EQUIVALENCE_REVISION_B_JOB = tools/eqcheck_revision_b.yaml
