@@ -13,17 +13,17 @@ The block has about 157,000 standard cells and 18 SRAM macros on a 3.10 x
 ![Routed layout](runs/route_first.png)
 
 Revision A is routed, filled and streamed to GDS, but it is **not signed off**:
-drc and rtl have not finished on it, and `signoff/pending` lists them.
-Revision B (the hold and transition ECO) is not started.
+its whole sign-off run passed every check but rtl, which could not pair 54
+registers of the write-back list (`signoff/pending`, `runs/signoff_whole.rst`).
+Revision B, the hold and transition ECO (`doc/revision_b.rst`), routes clean
+in the flow with no transition miss, but its sign-off has not run yet.
 
 ## Targets and results
 
 Layout figures are from the routed database of commit 5aa3928
-(`runs/route_first.rst`); sign-off figures from the runs of that database in
-`runs/signoff_first.rst`. The whole sign-off run passed every check that it
-reached, but the machine's memory limit stopped it before drc, lvs and rtl
-ended, so it gave no verdict and `runs/signoff.csv` is not written yet. A
-later `--only drc,lvs,rtl` run of the same files passed lvs.
+(`runs/route_first.rst`); sign-off figures from the whole sign-off run of that
+database (`runs/signoff_whole.rst`, figures in `runs/signoff.csv`), which
+passed 27 checks and left rtl open.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -38,7 +38,11 @@ later `--only drc,lvs,rtl` run of the same files passed lvs.
 | Frame throughput | at most 135,000 cycles | 131,773 cycles | bench `workload`, 2cbdefb | closed |
 | Cells | about 110,000 planned, 220,000 ceiling | 157,459 synthesised; 196,131 placed | synthesis and route, 5aa3928 | size corrected in `doc/plan.rst` |
 | SRAM clock lead | at least 0.9 ns, pin transition at most 0.25 ns | 1.10 ns, 0.054 ns | `make clock-report`, route | closed |
-| DRC, LVS | no marker | LVS: 11 of 11 items pass; DRC: not finished | sign-off `--only drc,lvs,rtl`, 5aa3928 | LVS closed; DRC open, `signoff/pending` |
+| DRC, LVS | no marker | DRC: no marker; LVS: 11 of 11 items pass | whole sign-off, 5aa3928 | closed |
+| RTL against the final netlist | every register | 54 of 15,031 registers unpaired by rtl; equiv and eqcheck pass | whole sign-off, 5aa3928 | open, `signoff/pending` |
+| B: hold | 60 ps uncertainty | +0.051 ns in the flow | `make eco-b`, flow report | sign-off not run |
+| B: max transition | 0.75 ns data nets | no violation in the flow after five rounds | `make eco-b`, flow report | sign-off not run |
+| B: hold cells | under 2% of the cell area | 0.114% (358 cells) | `eco/hold_area.py` | measured |
 
 RTL freeze: the RTL is frozen at commit 8797ef6. Later RTL changes need a
 reason from a report, a review or a failing test. Coverage of lines and
@@ -53,13 +57,16 @@ It runs the reference model's tests, the unit benches, the top-level bench,
 the sign-off groups that need only the sources (lock, design, bench,
 mutants), the layout flow through detailed routing and its ECO, the early
 constraint checks on the placed layout, the floorplan and scan target check,
-and the equivalence check of the last netlist against the RTL. `.ci/run`
-installs what these use and calls it.
+the equivalence check of the last netlist against the RTL, and revision B's
+ECO with its hold-area check. `.ci/run` installs what these use and calls it.
 
 Other targets: `make test` (model, unit benches, bench), the flow stages
 `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `gds`, `views`
 (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC), and the checks
-`scan-flush`, `check-targets`, `equivalence`, `clock-report`.
+`scan-flush`, `check-targets`, `equivalence`, `clock-report`; for revision B
+`eco-b`, `gds-b`, `views-b`, `equivalence-b` and `hold-area-b`; and
+`make signoff`, which builds both revisions and runs their whole sign-offs and
+the own checks (hours, outside CI).
 
 ## Tools
 
@@ -79,6 +86,7 @@ reference model.
 | `tb/`, `tests/` | top-level and unit benches, scan shift test, generated vectors, CI driver |
 | `constraints/` | SDC by mode: `func`, `shift_bcast`, `shift_serial` |
 | `flow/` | layout scripts, one per stage |
+| `eco/` | revision B: its constraints, ECO script and hold-area check |
 | `tools/` | tool commands, synthesis script, tool notes |
 | `signoff/` | sign-off configuration, the specification's limits, pending items |
 | `runs/` | run table, run records, pictures and report excerpts |
