@@ -18,7 +18,9 @@ route with ECO                     2daedad   ECO             +0.100   0      +0.
 port buffers, net names, ECO x2    f91888b   ECO, GDS        +0.072   0      +0.067  0         0            5.34 mm2, 75.6%
 ports on their own nets            5aa3928   ECO, GDS        +0.106   0      +0.067  0         0            5.34 mm2, 75.6%
 sign-off of 5aa3928 (timing)       5aa3928   sign-off        +0.334   0      +0.088  --        --           ``signoff_first.rst``
+whole sign-off of 5aa3928          8b7a0f8   sign-off        +0.334   0      +0.088  --        --           ``signoff_whole.rst``
+revision B ECO, five rounds        3623138   ECO, GDS        +0.157   0      +0.051  --        0            ``revision_b.rst``
 =================================  ========  ==============  =======  =====  ======  ========  ===========  ==========================
 
 Records: ``trial_synthesis.rst``, ``placement_first.rst``, ``layout_checks.rst``, ``route_first.rst``,
-``signoff_first.rst``.
+``signoff_first.rst``, ``signoff_whole.rst``, ``revision_b.rst``.
