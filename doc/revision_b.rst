@@ -49,8 +49,11 @@ Sign-off holds the final layout to the start with ``[frozen]`` in
 ``signoff/rs_frame_dec_b.toml`` (ports, logic, clock tree, pins, pin order and
 outline), and its goals bound the cells added and moved. The own check
 ``make equivalence-b`` proves revision B's layout netlist equal to revision
-A's, register by register, with the scan ports free, and ``make hold-area-b``
-measures the hold cells that revision B added against its standard-cell area.
+A's, register by register, in every mode (scan ports and scan paths
+included), and ``make hold-area-b`` measures the hold cells that revision B
+added against its standard-cell area. On a copy of revision B's netlist with
+one AND gate changed to an OR gate, the equivalence check reports
+NOT-EQUIVALENT (exit 1).
 
 The ECO
 -------

@@ -58,7 +58,7 @@ the sign-off groups that need only the sources (lock, design, bench,
 mutants), the layout flow through detailed routing and its ECO, the early
 constraint checks on the placed layout, the floorplan and scan target check,
 the equivalence check of the last netlist against the RTL, and revision B's
-ECO with its hold-area check. `.ci/run` installs what these use and calls it.
+ECO with its equivalence check against revision A and its hold-area check. `.ci/run` installs what these use and calls it.
 
 Other targets: `make test` (model, unit benches, bench), the flow stages
 `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `gds`, `views`
