@@ -39,11 +39,40 @@ proc sram_hold_margin {margin} {
   set_mode func
 }
 
+# Transition on every net, those that case analysis holds constant
+# included: the test-mode and scan-control trees switch on the way into
+# and out of test, and sign-off holds them to the limit too, while the
+# timer gives a constant net no transition. The ports' case values in each
+# mode are lifted for the report and set again after it.
+proc case_free_report {file args} {
+  set held {}
+  foreach mode {func shift_bcast} {
+    set_mode $mode
+    foreach port [get_ports *] {
+      set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+      if {$value eq "0" || $value eq "1"} {
+        lappend held $mode $port $value
+      }
+    }
+  }
+  foreach {mode port value} $held {
+    set_mode $mode
+    unset_case_analysis $port
+  }
+  set_mode func
+  report_check_types {*}$args -violators > $file
+  foreach {mode port value} $held {
+    set_mode $mode
+    set_case_analysis $value $port
+  }
+  set_mode func
+}
+
 # timing as routed, at the corners' parasitics
 read_corner_spefs $input
 sram_hold_margin 0.0
 report_slack_table $reports/${output}_before.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${output}_before_electrical.txt
+case_free_report $reports/${output}_before_electrical.txt -max_slew -max_capacitance -max_fanout
 sram_hold_margin 0.05
 
 # Frozen: every clock net and the cells that drive them, so that the
@@ -80,7 +109,7 @@ proc upsize_slew_drivers {fraction passes} {
       set_max_transition [expr {0.75 * $fraction}] [current_design]
     }
     set_mode func
-    report_check_types -max_slew -violators > $::reports/upsize.txt
+    case_free_report $::reports/upsize.txt -max_slew
     set report [read [open $::reports/upsize.txt]]
     foreach mode {func shift_bcast} {
       set_mode $mode
@@ -130,10 +159,17 @@ proc upsize_slew_drivers {fraction passes} {
   return $resized
 }
 
-# each net's pins and each cell's place and size before the repair
+# each net's pins and each cell's place and size before the repair, and
+# the clock cells' orientation as well
 remove_fillers
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [concat [$inst getLocation] [[$inst getMaster] getName]]
+}
+proc clock_cell_place {inst} {
+  concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]
+}
+foreach name [dict keys $held_cells] {
+  dict set clock_places $name [clock_cell_place [$block findInst $name]]
 }
 proc net_terms {net} {
   lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
@@ -160,6 +196,21 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 1.5 -copy_registers off
 repair_timing -setup -setup_margin 0.0 -sequence {size buffer unbuffer swap} -skip_last_gasp -copy_registers off
 
+# The repair makes room for a new or larger cell by shifting its
+# neighbours, clock buffers among them. The clock cells go back to their
+# places, and the cells that took those places are legalised away from them.
+set restored 0
+dict for {name place} $clock_places {
+  set inst [$block findInst $name]
+  if {[clock_cell_place $inst] ne $place} {
+    lassign $place x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr restored
+  }
+}
+puts "eco: $output, $restored clock cells put back where they were"
+
 # Cells that the repair left as they were are locked while the new and
 # resized ones are legalised, so that only those move.
 set locked {}
@@ -178,11 +229,16 @@ foreach inst $locked {
 check_placement
 
 # The wires of nets whose pins changed, or whose cells moved or were
-# resized, go; the router lays them again from the new global routes.
+# resized, go; the router lays them again from the new global routes. A
+# net of two or more pins that the repair left without its wires (one of a
+# clock cell that went back to its place) is routed again too.
 set rerouted {}
 foreach net [$block getNets] {
   set name [$net getName]
   set changed [expr {![dict exists $terms $name] || [dict get $terms $name] ne [net_terms $net]}]
+  if {!$changed && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    set changed 1
+  }
   foreach iterm [$net getITerms] {
     if {$changed} break
     set inst [$iterm getInst]
@@ -244,7 +300,7 @@ for {set attempt 1} {$violations > 0 && $attempt <= 2} {incr attempt} {
     set y [expr {round(($y1 + $y2) / 2.0 * $dbu)}]
     foreach inst [$block getInsts] {
       set box [$inst getBBox]
-      if {![$inst isBlock] && [$inst getPlacementStatus] eq "PLACED" &&
+      if {![$inst isBlock] && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $held_cells [$inst getName]] &&
           $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
         lappend moved $inst
       }
@@ -288,6 +344,17 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
+# the clock tree as it came in, or no database
+set changed_clock_cells {}
+dict for {name place} $clock_places {
+  if {[clock_cell_place [$block findInst $name]] ne $place} {
+    lappend changed_clock_cells $name
+  }
+}
+if {[llength $changed_clock_cells] > 0} {
+  error "eco: $output, clock cells changed: [lrange $changed_clock_cells 0 9]"
+}
+
 write_db $build/$output.odb
 write_def $build/$output.def
 
@@ -297,7 +364,7 @@ read_corner_spefs $build/$output
 sram_hold_margin 0.0
 report_slack_table $reports/${output}_slack.txt
 report_path_classes $reports/${output}_classes.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${output}_electrical.txt
+case_free_report $reports/${output}_electrical.txt -max_slew -max_capacitance -max_fanout
 report_checks -path_delay max -scenes func_slow -fields {slew cap fanout} -digits 3 > $reports/${output}_worst_setup.txt
 report_checks -path_delay min -scenes func_fast -fields {slew cap fanout} -digits 3 > $reports/${output}_worst_hold.txt
 puts "eco: $output, [llength [regexp -all -inline VIOLATED [read [open $reports/${output}_electrical.txt]]]] slew, load or fanout violations"
