@@ -72,10 +72,20 @@ a crowded area shows its transition only once extracted. Each round:
    60 ps uncertainty (70 ps more into the SRAMs, as in revision A), with the
    hold cells capped at 1.5% of the instances. Setup is repaired only where
    it misses.
-4. Legalises the new and resized cells, routes the touched nets again, and
-   moves cells off any marker that the router cannot clear.
+4. Puts back any clock cell that the repair shifted to make room for a new
+   or larger neighbour, legalises the new and resized cells, routes the
+   touched nets again, and moves cells other than clock cells off any marker
+   that the router cannot clear. A round stops without writing its database
+   if any clock cell's master, place or orientation differs from its input.
 5. Refills the rows, writes the database, extracts the new wires and reports
    slack, transition and the fill of the key-equation rows.
+
+The timer gives no transition to a net that case analysis holds constant,
+such as the test_mode tree in every mode, but sign-off holds those nets to
+the limit too, since they switch on the way into and out of test. The
+transition reports of steps 2 and 5 therefore lift the ports' case values
+in both modes for the report and set them again after it; the repairs of
+step 3 still run with the case values.
 
 The incremental global route is given the full track capacity of each layer.
 With the capacity cuts that the session found, it took the key-equation

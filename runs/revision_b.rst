@@ -1,10 +1,10 @@
-Revision B ECO, first runs
-==========================
+Revision B ECO and sign-off
+===========================
 
-``make eco-b BUILD=build/route`` on revision A's routed layout of commit
-5aa3928, five rounds of ``eco/hold_slew.tcl``. A rerun from the same start gave
-the same DEF (equal checksums), at 8 threads. Revision B's sign-off has not run
-yet.
+``make eco-b`` on revision A's routed layout (``build/flow/5_4_eco``, rebuilt
+from a clean build folder at commit 2aa5a10, whose flow inputs are those of
+5aa3928), five rounds of ``eco/hold_slew.tcl`` at 8 threads. Figures of the
+flow are the flow's own reports; sign-off figures are from the runs named.
 
 First attempts
 --------------
@@ -19,8 +19,8 @@ incremental route's overflow fell from 58,048 to 11,409, but the repair still
 buffered 1,809 nets and new nets along the spines were still led round. Sizing
 the drivers up first, which keeps their wires, then left 1,602 nets to buffer.
 
-Rounds
-------
+Rounds of commit 3623138
+------------------------
 
 ====== ====================  ===========  =======  ==========  ==========
 Round  Drivers over 0.675 ns  Nets routed  Misses   Setup WNS   Hold WNS
@@ -32,15 +32,68 @@ Round  Drivers over 0.675 ns  Nets routed  Misses   Setup WNS   Hold WNS
 6_5    --                    57           0        +0.157      +0.051
 ====== ====================  ===========  =======  ==========  ==========
 
-Misses are pins over 0.75 ns after routing, at the flow's slow extraction.
-Slack is the flow's, in ns, at revision B's hold uncertainty of 60 ps; no
-router violation or antenna violation after any round.
+The same rounds, rebuilt from a clean build folder in this run, gave the
+same figures. From the same start a rerun gave the same DEF.
 
-``python3 eco/hold_area.py``: 2,190 cells added, 358 of them hold cells,
-3,269.5 um2 of 2,866,866 um2 of standard cells (0.114% against 2%). A
-``--only frozen,goals`` sign-off run on an earlier two-round trial passed
-every frozen item (ports, logic, clock tree, pins, pin order, outline) with
-2,315 cells added and 695 moved. The picture is ``revision_b.png``.
+First whole sign-off of revision B (b_full1)
+--------------------------------------------
 
-Not yet run: revision B's whole sign-off, ``make equivalence-b`` and the
-hand-off views of revision B.
+``signoff run signoff/rs_frame_dec_b.toml -D build=build/flow -j 6 --record``
+on that layout, with the machine to itself except for short layout
+sessions: ``SIGNOFF FAIL rs_frame_dec-b (not signed off): 28 passed;
+failed: frozen, electrical``. setup +0.364 ns, hold +0.072 ns (at 60 ps),
+DRC no marker, LVS, rtl, equiv, routing, antenna and IR passed; goals passed.
+
+::
+
+    FAIL  frozen       5 of 6 items passed, 955 s
+            fail clock_tree: 2 changes: clkbuf_leaf_5__03049_ (... at 1450.08 223.02 R0,
+            is ... at 1450.56 223.02 R0), clkbuf_leaf_6_g_engine_0__u_trial_engine__00248_
+            (... at 867.36 1285.2 MX, is ... at 868.8 1285.2 MX)
+    FAIL  electrical   25 of 28 items passed, 1295 s
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst load_slew61746/A 0.7946 ns
+            (at most 0.75), load_slew61745/X 0.7676 ns (at most 0.75)
+
+Causes, read from the layouts and a flow session on ``6_5_eco``:
+
+* frozen: 40 cells whose master did not change had moved between
+  ``6_1_eco`` and ``6_2_eco``, the two clock buffers among them, while the
+  legaliser's displacement in that round was 0.0 um. The repair itself
+  shifts neighbours to make room for a new or larger cell, and the
+  do-not-touch mark does not stop that.
+* electrical: both pins are on the buffer chain of the ``test_mode`` port
+  (``port_buffer_test_mode`` to ``u_bank_if`` of bank 2 in stack 0), a
+  ``sg13g2_buf_2`` driving 550 um of wire. The flow's timer read 0.156 ns at
+  ``load_slew61746/A`` with case analysis, which holds ``test_mode``
+  constant in every mode; with the ports' case values lifted it read 0.788
+  and 0.763 ns, the sign-off figures within 1%. The parasitics of the net
+  agree within 1% (0.2113 against 0.2127 pF, 871 against 875 ohm).
+
+Rounds of commit 541437b
+------------------------
+
+The ECO now puts back clock cells that the repair shifted, keeps them out of
+the marker moves, stops a round if a clock cell changed, and checks
+transition with the ports' case values lifted.
+
+====== ====================  ===========  =======  ==========  ==========  ==============
+Round  Drivers over 0.675 ns  Nets routed  Misses   Setup WNS   Hold WNS    Clock cells
+                                                                            put back
+====== ====================  ===========  =======  ==========  ==========  ==============
+6_1    3,181                 7,158        254      -0.311      +0.051      0
+6_2    273                   1,001        44       +0.085      +0.051      1
+6_3    72                    257          12       +0.182      +0.051      0
+6_4    19                    106          2        +0.183      +0.051      0
+6_5    5                     46           0        +0.183      +0.051      0
+====== ====================  ===========  =======  ==========  ==========  ==============
+
+Misses are pins over 0.75 ns after routing, at the flow's slow extraction,
+case values lifted. Slack is the flow's, in ns, at revision B's hold
+uncertainty of 60 ps; no router or antenna violation after any round. The
+first round's setup miss is on new wires, and the later rounds repair it.
+
+``python3 eco/hold_area.py``: 2,180 cells added, 368 of them hold cells,
+3,360.3 um2 of 2,867,102 um2 of standard cells (0.117% against 2%).
+``make equivalence-b``: revision B's layout netlist equal to revision A's,
+15,057 registers paired, 80,404 compare points, in every mode. The picture
+is ``revision_b.png``.
