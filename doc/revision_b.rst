@@ -77,6 +77,10 @@ a crowded area shows its transition only once extracted. Each round:
    touched nets again, and moves cells other than clock cells off any marker
    that the router cannot clear. A round stops without writing its database
    if any clock cell's master, place or orientation differs from its input.
+   The procedures are in ``eco/clock_cells.tcl``; ``make clock-cells-b``
+   tests them on revision A's database (a cell moved one site and a cell
+   turned are found, and nothing once both are put back), and fails on a
+   copy whose record leaves out the cells' locations.
 5. Refills the rows, writes the database, extracts the new wires and reports
    slack, transition and the fill of the key-equation rows.
 

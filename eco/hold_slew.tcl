@@ -13,6 +13,7 @@ source flow/timing_classes.tcl
 source flow/row_fill.tcl
 source flow/scenes.tcl
 source flow/parasitics.tcl
+source eco/clock_cells.tcl
 set reports $build/reports
 file mkdir $reports
 set block [ord::get_db_block]
@@ -77,24 +78,14 @@ sram_hold_margin 0.05
 
 # Frozen: every clock net and the cells that drive them, so that the
 # repairs neither size nor buffer the trees.
-set clock_nets {}
-set clock_cells {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  lappend clock_nets [$net getName]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend clock_cells [[$iterm getInst] getName]
-    }
-  }
-}
+lassign [clock_nets_and_cells $block] clock_nets clock_cells
 if {[llength $clock_nets] == 0} {
   error "eco: no clock net in $input.odb"
 }
 set_dont_touch [get_nets $clock_nets]
-set_dont_touch [get_cells [lsort -unique $clock_cells]]
+set_dont_touch [get_cells $clock_cells]
 set held_cells [dict create {*}[concat {*}[lmap name $clock_cells {list $name 1}]]]
-puts "eco: $output, [llength $clock_nets] clock nets and [llength [lsort -unique $clock_cells]] clock cells held"
+puts "eco: $output, [llength $clock_nets] clock nets and [llength $clock_cells] clock cells held"
 
 # Drivers of nets over the transition limit less a margin, each sized up
 # one step in its own family a pass. A larger driver keeps its net's wire,
@@ -165,12 +156,7 @@ remove_fillers
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [concat [$inst getLocation] [[$inst getMaster] getName]]
 }
-proc clock_cell_place {inst} {
-  concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]
-}
-foreach name [dict keys $held_cells] {
-  dict set clock_places $name [clock_cell_place [$block findInst $name]]
-}
+set clock_places [record_clock_places $block $clock_cells]
 proc net_terms {net} {
   lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
 }
@@ -199,16 +185,7 @@ repair_timing -setup -setup_margin 0.0 -sequence {size buffer unbuffer swap} -sk
 # The repair makes room for a new or larger cell by shifting its
 # neighbours, clock buffers among them. The clock cells go back to their
 # places, and the cells that took those places are legalised away from them.
-set restored 0
-dict for {name place} $clock_places {
-  set inst [$block findInst $name]
-  if {[clock_cell_place $inst] ne $place} {
-    lassign $place x y orient
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    incr restored
-  }
-}
+set restored [restore_clock_places $block $clock_places]
 puts "eco: $output, $restored clock cells put back where they were"
 
 # Cells that the repair left as they were are locked while the new and
@@ -345,12 +322,7 @@ global_connect
 check_placement
 
 # the clock tree as it came in, or no database
-set changed_clock_cells {}
-dict for {name place} $clock_places {
-  if {[clock_cell_place [$block findInst $name]] ne $place} {
-    lappend changed_clock_cells $name
-  }
-}
+set changed_clock_cells [changed_clock_cells $block $clock_places]
 if {[llength $changed_clock_cells] > 0} {
   error "eco: $output, clock cells changed: [lrange $changed_clock_cells 0 9]"
 }

@@ -53,7 +53,7 @@ $(REVISION_B)/images/route.png: $(REVISION_B_FINAL).odb flow/image.tcl
 # Revision B against revision A: the layout netlists, scan included, and
 # the area of the hold cells that revision B added
 REVISION_B_CHECKS = $(CHECKS)/revision_b
-.PHONY: equivalence-b hold-area-b
+.PHONY: equivalence-b hold-area-b clock-cells-b
 equivalence-b: $(REVISION_B_FINAL).odb $(BUILD)/5_4_eco.odb
 	rm -rf $(REVISION_B_CHECKS)/equivalence
 	mkdir -p $(REVISION_B_CHECKS)/equivalence/in
@@ -67,3 +67,9 @@ equivalence-b: $(REVISION_B_FINAL).odb $(BUILD)/5_4_eco.odb
 
 hold-area-b: $(REVISION_B_FINAL).odb $(BUILD)/5_4_eco.odb
 	python3 eco/hold_area.py $(BUILD)/5_4_eco.def $(REVISION_B_FINAL).def
+
+# the ECO's guard on the clock cells, on revision A's routed database
+clock-cells-b: $(BUILD)/5_4_eco.odb
+	mkdir -p $(REVISION_B_CHECKS)
+	DATABASE=$(BUILD)/5_4_eco.odb $(LAYOUT) tests/eco/clock_cells.tcl > $(REVISION_B_CHECKS)/clock_cells.log 2>&1; \
+	  status=$$?; grep '^clock cells' $(REVISION_B_CHECKS)/clock_cells.log || tail -5 $(REVISION_B_CHECKS)/clock_cells.log; exit $$status

@@ -43,8 +43,9 @@ step early make early
 step targets make check-targets
 step equivalence make equivalence
 
-# revision B: the ECO on the routed database, its layout netlist against
-# revision A's, and the area of its hold cells
+# revision B: the ECO's clock-cell guard, the ECO on the routed database,
+# its layout netlist against revision A's, and the area of its hold cells
+step revision_b_clock_cells make clock-cells-b
 step revision_b make eco-b
 step revision_b_equivalence make equivalence-b
 step revision_b_hold_area make hold-area-b

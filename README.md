@@ -58,13 +58,15 @@ the sign-off groups that need only the sources (lock, design, bench,
 mutants), the layout flow through detailed routing and its ECO, the early
 constraint checks on the placed layout, the floorplan and scan target check,
 the equivalence check of the last netlist against the RTL, and revision B's
-ECO with its equivalence check against revision A and its hold-area check. `.ci/run` installs what these use and calls it.
+ECO with the test of its clock-cell guard, its equivalence check against
+revision A and its hold-area check. `.ci/run` installs what these use and calls it.
 
 Other targets: `make test` (model, unit benches, bench), the flow stages
 `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `gds`, `views`
 (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC), and the checks
 `scan-flush`, `check-targets`, `equivalence`, `clock-report`; for revision B
-`eco-b`, `gds-b`, `views-b`, `equivalence-b` and `hold-area-b`; and
+`eco-b`, `gds-b`, `views-b`, `equivalence-b`, `hold-area-b` and
+`clock-cells-b`; and
 `make signoff`, which builds both revisions and runs their whole sign-offs and
 the own checks (hours, outside CI).
 
