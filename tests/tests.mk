@@ -41,5 +41,5 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/rs_frame_dec || status=1; \
 	signoff run signoff/rs_frame_dec_b.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/rs_frame_dec-b || status=1; \
-	for check in scan-flush clock-report equivalence equivalence-b hold-area-b; do $(MAKE) $$check || status=1; done; \
+	for check in scan-flush clock-report equivalence equivalence-b hold-area-b clock-cells-b; do $(MAKE) $$check || status=1; done; \
 	exit $$status
