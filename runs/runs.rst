@@ -20,6 +20,10 @@ ports on their own nets            5aa3928   ECO, GDS        +0.106   0      +0.
 sign-off of 5aa3928 (timing)       5aa3928   sign-off        +0.334   0      +0.088  --        --           ``signoff_first.rst``
 whole sign-off of 5aa3928          8b7a0f8   sign-off        +0.334   0      +0.088  --        --           ``signoff_whole.rst``
 revision B ECO, five rounds        3623138   ECO, GDS        +0.157   0      +0.051  --        0            ``revision_b.rst``
+rtl with [[retimed]] (a_rtl)       787c4ad   sign-off rtl    --       --     --      --        --           ``signoff_whole.rst``
+B sign-off b_full1                 2aa5a10   sign-off        +0.364   0      +0.072  --        --           ``revision_b.rst``
+B ECO, clock cells kept            541437b   ECO, GDS        +0.183   0      +0.051  --        0            ``revision_b.rst``
+whole sign-off a_full4, PASS       541437b   sign-off        +0.334   0      +0.088  --        --           ``signoff_whole.rst``
 =================================  ========  ==============  =======  =====  ======  ========  ===========  ==========================
 
 Records: ``trial_synthesis.rst``, ``placement_first.rst``, ``layout_checks.rst``, ``route_first.rst``,
