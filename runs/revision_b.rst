@@ -97,3 +97,38 @@ first round's setup miss is on new wires, and the later rounds repair it.
 ``make equivalence-b``: revision B's layout netlist equal to revision A's,
 15,057 registers paired, 80,404 compare points, in every mode. The picture
 is ``revision_b.png``.
+
+Second whole sign-off of revision B (b_full2): SIGNOFF PASS
+-----------------------------------------------------------
+
+``signoff run signoff/rs_frame_dec_b.toml -D build=build/flow -j 6 --record``
+at commit b23424d, on the layout that ``make eco-b`` built at commit bc89fc1
+(its ``6_5_eco.def`` equal, by checksum, to that of the rounds of 541437b
+above), with the machine to itself. It took 49 minutes.
+
+Verdict: ``SIGNOFF PASS rs_frame_dec-b: 30 passed; not applicable: rebuilt,
+levels, faults, record``.
+
+::
+
+    PASS  frozen       6 of 6 items passed, 898 s
+    PASS  electrical   28 of 28 items passed, 1103 s
+            slew/func/slow_1p08V_125C: 0 pins over; worst load_slew41781/A 0.6784 ns (at most 0.75)
+    PASS  slack        57 of 57 items passed, 1124 s
+    PASS  drc          3 of 3 items passed, 1895 s
+    PASS  clocks       24 of 24 items passed, 2000 s
+    PASS  lvs          11 of 11 items passed, 2258 s
+    PASS  rtl          7 of 7 items passed, 2448 s
+    PASS  ir           2 of 2 items passed, 2563 s
+    PASS  routing      6 of 6 items passed, 2950 s
+    PASS  goals        3 of 3 items passed, 0 s
+            cells_added 2180 (at most 3922), cells_moved 1009 (at most 9806)
+    figures: cell_area_um2=2.8671e+06 power_mw=123.13 period_ns=7.692
+             setup_slack_ns=0.41481 hold_slack_ns=0.072342
+    SIGNOFF PASS rs_frame_dec-b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+frozen counted, against revision A's DEF, 2,180 cells added, none removed,
+1,955 resized, 1,009 moved and 18,941 nets routed again; ports, logic, clock
+tree, pins, pin order and outline unchanged. Hold is +0.072 ns at 60 ps of
+uncertainty, setup +0.415 ns; the worst data transition is 0.678 ns at the
+slow corner. ``runs/signoff.csv`` holds the run's figures.

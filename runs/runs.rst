@@ -24,6 +24,7 @@ rtl with [[retimed]] (a_rtl)       787c4ad   sign-off rtl    --       --     -- 
 B sign-off b_full1                 2aa5a10   sign-off        +0.364   0      +0.072  --        --           ``revision_b.rst``
 B ECO, clock cells kept            541437b   ECO, GDS        +0.183   0      +0.051  --        0            ``revision_b.rst``
 whole sign-off a_full4, PASS       541437b   sign-off        +0.334   0      +0.088  --        --           ``signoff_whole.rst``
+B sign-off b_full2, PASS           b23424d   sign-off        +0.415   0      +0.072  --        --           ``revision_b.rst``
 =================================  ========  ==============  =======  =====  ======  ========  ===========  ==========================
 
 Records: ``trial_synthesis.rst``, ``placement_first.rst``, ``layout_checks.rst``, ``route_first.rst``,

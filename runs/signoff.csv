@@ -14,16 +14,16 @@ rs_frame_dec,synth_cells,157441
 rs_frame_dec,timed_endpoints,148079
 rs_frame_dec,wire_length_um,1.59162e+07
 rs_frame_dec-b,bench_frame_cycles,131773
-rs_frame_dec-b,cell_area_um2,2.86687e+06
+rs_frame_dec-b,cell_area_um2,2.8671e+06
 rs_frame_dec-b,core_area_um2,7.13551e+06
 rs_frame_dec-b,die_area_um2,7.24387e+06
 rs_frame_dec-b,excepted_endpoints,30376
 rs_frame_dec-b,exceptions,21
-rs_frame_dec-b,hold_slack_ns,0.072343
+rs_frame_dec-b,hold_slack_ns,0.072342
 rs_frame_dec-b,max_delays_ns,7.692
 rs_frame_dec-b,period_ns,7.692
-rs_frame_dec-b,power_mw,123.107
-rs_frame_dec-b,setup_slack_ns,0.363604
+rs_frame_dec-b,power_mw,123.129
+rs_frame_dec-b,setup_slack_ns,0.414814
 rs_frame_dec-b,synth_cells,157441
 rs_frame_dec-b,timed_endpoints,148079
-rs_frame_dec-b,wire_length_um,1.5702e+07
+rs_frame_dec-b,wire_length_um,1.57002e+07
