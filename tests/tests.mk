@@ -19,7 +19,7 @@ test: model units bench
 
 # lock, design description, bench and mutants need only the sources
 signoff-sources:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/sources
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/sources
 
 # constraints at every mode and corner on the placed layout
 early: $(BUILD)/3_2_place.odb

@@ -79,7 +79,7 @@ Known weaknesses, none of them failing a check:
 
 It runs the reference model's tests, the unit benches, the top-level bench,
 the sign-off groups that need only the sources (lock, design, bench,
-mutants), the layout flow through detailed routing and its ECO, the early
+coverage, mutants), the layout flow through detailed routing and its ECO, the early
 constraint checks on the placed layout, the floorplan and scan target check,
 the equivalence check of the last netlist against the RTL, and revision B's
 ECO with the test of its clock-cell guard, its equivalence check against
