@@ -12,7 +12,7 @@ include tools/tools.mk
 FORCE:
 
 synth: $(BUILD)/synth/synth.v
-floorplan: $(BUILD)/2_4_grid.odb $(BUILD)/images/floorplan.png
+floorplan: $(BUILD)/2_5_spares.odb $(BUILD)/images/floorplan.png
 place: $(BUILD)/3_2_place.odb $(BUILD)/images/place.png
 cts: $(BUILD)/4_1_cts.odb
 grt: $(BUILD)/5_1_grt.odb
@@ -33,7 +33,7 @@ $(BUILD)/synth/synth.v: $(BUILD)/stamps/synth
 	$(call synthesize,$(@D),$(SDC),$(TOP),$(RTL)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep FLOW-040 $(@D)/synth.log
 
-# floorplan, pins, scan flops and power grid
+# floorplan, pins, scan flops, power grid and spare cells
 $(BUILD)/stamps/2_1_floorplan: $(BUILD)/synth/synth.v flow/floorplan.tcl flow/kit.tcl $(CONSTRAINTS) FORCE
 	@$(call stamp)
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/stamps/2_1_floorplan
@@ -56,8 +56,14 @@ $(BUILD)/stamps/2_4_grid: $(BUILD)/2_3_scan.odb flow/power_grid.tcl flow/kit.tcl
 $(BUILD)/2_4_grid.odb: $(BUILD)/stamps/2_4_grid
 	$(call layout,flow/power_grid.tcl,$(BUILD)/2_4_grid.log)
 
+$(BUILD)/stamps/2_5_spares: $(BUILD)/2_4_grid.odb flow/spares.tcl flow/kit.tcl FORCE
+	@$(call stamp)
+$(BUILD)/2_5_spares.odb: $(BUILD)/stamps/2_5_spares
+	$(call layout,flow/spares.tcl,$(BUILD)/2_5_spares.log)
+	grep '^spares:' $(BUILD)/2_5_spares.log
+
 # chains, then placement
-$(BUILD)/stamps/3_1_stitched: $(BUILD)/2_4_grid.odb flow/scan_stitch.tcl flow/kit.tcl $(CONSTRAINTS) FORCE
+$(BUILD)/stamps/3_1_stitched: $(BUILD)/2_5_spares.odb flow/scan_stitch.tcl flow/kit.tcl $(CONSTRAINTS) FORCE
 	@$(call stamp)
 $(BUILD)/3_1_stitched.odb: $(BUILD)/stamps/3_1_stitched
 	$(call layout,flow/scan_stitch.tcl,$(BUILD)/3_1_stitched.log)
@@ -122,9 +128,9 @@ $(BUILD)/views/rs_frame_dec_%.lib: $(BUILD)/views/rs_frame_dec_func.sdc flow/tim
 	CORNER=$* $(call layout,flow/timing_model.tcl,$(BUILD)/views/timing_model_$*.log)
 
 # pictures
-$(BUILD)/images/floorplan.png: $(BUILD)/2_4_grid.odb flow/image.tcl
+$(BUILD)/images/floorplan.png: $(BUILD)/2_5_spares.odb flow/image.tcl
 	mkdir -p $(@D)
-	$(call picture,$(BUILD)/2_4_grid.def,$@,$(@D)/floorplan.log)
+	$(call picture,$(BUILD)/2_5_spares.def,$@,$(@D)/floorplan.log)
 $(BUILD)/images/place.png: $(BUILD)/3_2_place.odb flow/image.tcl
 	mkdir -p $(@D)
 	$(call picture,$(BUILD)/3_2_place.def,$@,$(@D)/place.log)

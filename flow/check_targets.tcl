@@ -407,6 +407,127 @@ result "group chains by strip" [expr {[llength $mixed] ? [lindex $mixed 0] : $sp
 result "chain cells in their strip" [format "at least %.0f%%" [expr {100 * $share_least}]] "over 50%" \
   [expr {$share_least > 0.5}]
 
+# Spare cells
+# Groups named spare_<region>_<n>_<role> by flow/spares.tcl: each of the ten
+# cells below, held at its place, every input on a tie cell of its own
+# group, every output unloaded, and so in no scan chain. Counted by region:
+# the key-equation fences, the rest of the centre band, the south-west and
+# south-east corners, and one group in each SRAM channel.
+set spare_mix {
+  sg13g2_tielo 2 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1
+  sg13g2_inv_2 1 sg13g2_buf_2 1 sg13g2_mux2_1 1 sg13g2_dfrbp_1 1
+}
+set spare_groups {}
+set logic_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst isBlock] || [$master getType] ne "CORE"} continue
+  incr logic_cells
+  if {[regexp {^spare_(.+)_(\d+)_[a-z0-9_]+$} [$inst getName] -> region index]} {
+    dict lappend spare_groups $region,$index $inst
+  }
+}
+set fence_boxes {}
+foreach region [$block getRegions] {
+  dict set fence_boxes [$region getName] [lindex [$region getBoundaries] 0]
+}
+set key_edges [lmap name [dict keys $fence_boxes] {
+  if {[string match key_equation_* $name]} { list [[dict get $fence_boxes $name] xMin] [[dict get $fence_boxes $name] xMax] } else continue
+}]
+set bad_groups {}
+set untied {}
+set loaded {}
+set loose {}
+set spare_cells 0
+set by_region {}
+dict for {key cells} $spare_groups {
+  lassign [split $key ,] region index
+  dict incr by_region $region
+  incr spare_cells [llength $cells]
+  set mix {}
+  foreach inst $cells {
+    dict incr mix [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+      lappend loose "[$inst getName] [$inst getPlacementStatus]"
+    }
+  }
+  if {[lsort -stride 2 $mix] ne [lsort -stride 2 $spare_mix]} {
+    lappend bad_groups "$key: $mix"
+  }
+  # its place against its region
+  set box [[lindex $cells 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[dict exists $fence_boxes $region]} {
+    set fence [dict get $fence_boxes $region]
+    set placed [expr {$x > [$fence xMin] && $x < [$fence xMax] && $y > [$fence yMin] && $y < [$fence yMax]}]
+  } elseif {[llength $key_edges]} {
+    set west [tcl::mathfunc::min {*}[lmap edge $key_edges { lindex $edge 0 }]]
+    set east [tcl::mathfunc::max {*}[lmap edge $key_edges { lindex $edge 1 }]]
+    set placed [expr {$region eq "west" ? $x < $west : $region eq "east" ? $x > $east : $x > $west && $x < $east}]
+  } else {
+    set placed 0
+  }
+  if {!$placed} {
+    lappend bad_groups "$key lies outside its region"
+  }
+  foreach inst $cells {
+    set is_tie [string match sg13g2_tie* [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || [lsearch -exact $cells [$driver getInst]] < 0 ||
+            ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+          lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      } elseif {[$iterm isOutputSignal] && !$is_tie && $net ne "NULL"} {
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+          lappend loaded "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+}
+set share [expr {$logic_cells ? 100.0 * $spare_cells / $logic_cells : 0}]
+result "spare cells" [format "%d in %d groups, %.2f%%" $spare_cells [dict size $spare_groups] $share] \
+  "0.8 to 1.5% of the cells" [expr {$share >= 0.8 && $share <= 1.5}]
+result "spare group make-up and place" [expr {[llength $bad_groups] ? [lindex $bad_groups 0] : "as listed"}] \
+  "ten cells in their region" [expr {[dict size $spare_groups] && ![llength $bad_groups]}]
+result "spare cells held" [expr {[llength $loose] ? [lindex $loose 0] : "all fixed"}] "FIRM, or FIXED in a DEF" [expr {![llength $loose]}]
+result "spare inputs tied" [expr {[llength $untied] ? "[llength $untied]: [lindex $untied 0]" : "all"}] \
+  "on their group's ties" [expr {![llength $untied]}]
+result "spare outputs unloaded" [expr {[llength $loaded] ? "[llength $loaded]: [lindex $loaded 0]" : "all"}] \
+  "none loaded, in no chain" [expr {![llength $loaded]}]
+set channels [lmap name [dict keys $fence_boxes] { if {[string match *channel* $name]} { set name } else continue }]
+set missing {}
+foreach region [concat band west east [lmap name [dict keys $fence_boxes] { if {[string match key_equation_* $name]} { set name } else continue }]] {
+  if {![dict exists $by_region $region]} {
+    lappend missing $region
+  }
+}
+foreach region $channels {
+  if {![dict exists $by_region $region] || [dict get $by_region $region] != 1} {
+    lappend missing "$region (one group)"
+  }
+}
+set summary [list]
+foreach kind {key_equation band west east channel} {
+  set count 0
+  dict for {region groups} $by_region {
+    if {[string match ${kind}* $region] || ($kind eq "channel" && [string match *channel* $region])} {
+      incr count $groups
+    }
+  }
+  lappend summary "$kind $count"
+}
+result "spare groups by region" [join $summary ", "] "each region, one a channel" \
+  [expr {[llength $channels] && ![llength $missing]}]
+if {[llength $missing]} {
+  puts "targets: spare groups missing in [join $missing {, }]"
+}
+
 # Headroom rows: key-equation fences and SRAM channels, by the flow's own
 # measure of fill in bins of 8 rows by 30 um.
 source flow/row_fill.tcl

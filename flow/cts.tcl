@@ -58,6 +58,8 @@ set ties [lmap inst [$block getInsts] {
   if {[string match sg13g2_tie* [[$inst getMaster] getName]]} { set inst } else continue
 }]
 foreach tie $ties {
+  # the spare cells' ties hold unloaded gates and stay as placed
+  if {[$tie isDoNotTouch]} continue
   set master [[$tie getMaster] getName]
   set tie_net [output_net $tie]
   if {$tie_net eq "NULL"} continue

@@ -1,7 +1,7 @@
 # Scan chains stitched by location after a first global placement, with the broadcast and serial codec
 
 source flow/kit.tcl
-read_db $build/2_4_grid.odb
+read_db $build/2_5_spares.odb
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 
