@@ -354,9 +354,48 @@ in ``flow/`` find every object by its RTL name or its cell.
   fenced in the channel between them.
 * Engines. Each engine's key-equation array is fenced in its own region below
   the column buffers, sized so that its rows are at most about 70% full after
-  scan and repair, which leaves room for revision B's hold buffers. The rest
-  of each engine, the column unit and the write-back arbiter are placed around
-  them.
+  revision A's repair, which leaves room for revision B's hold buffers. The
+  rest of each engine, the column unit and the write-back arbiter are placed
+  around them. The fence size comes from the routed layout signed off in run
+  a_full4, whose fences were sized for 46% of the synthesised area:
+
+  ==========================================  =============  =============
+  Figure (run a_full4, after the last ECO)    fence 0        fence 1
+  ==========================================  =============  =============
+  synthesised key-equation area (um2)         449,157        449,157
+  fence area (um2)                            978,185        978,185
+  cell area inside the fence (um2)            552,942        537,667
+  growth over synthesis                       1.231          1.197
+  mean fill                                   56.5%          55.0%
+  ==========================================  =============  =============
+
+  The fullest 30 um bin of the two fences was 74.4%, 1.32 times the fuller
+  fence's mean. For a fullest bin of at most 70%, with the spare cells below
+  on top, each fence is sized for the larger growth at a mean fill of 50%:
+  449,157 x 1.231 / 0.50 = 1,105,825 um2, 705.1 um wide (half the
+  centre band) and 1,568.7 um (415 rows) high: 1,106,122 um2, 13% larger
+  than before. The south of the centre band, under the fences, keeps 377 um
+  for the Chien and Forney stages, the erasure selection and the output unit.
+* Spare cells. 199 groups of ten cells (1,990 cells, 28,885 um2, about 1% of
+  the cells), placed by ``flow/spares.tcl`` after the power grid and before
+  scan stitching. A group is one row of a 2-input NAND, NOR, XOR and XNOR,
+  an inverter (``inv_2``), a buffer (``buf_2``), a 2:1 mux and a flip-flop
+  with reset (``dfrbp_1``), with two tie-low cells that hold every input,
+  eight loads each (the Liberty fanout limit). The flip-flop's clock, data
+  and reset are tied low, so it is on no clock tree and in no scan chain.
+  Outputs are unloaded. The groups stand at a pitch of 140 um over the logic:
+  55 in each key-equation fence, 44 in the rest of the centre band (the
+  column unit, the Chien and Forney stages and the output unit), 18 in each
+  south corner (the input unit on the west, the write-back arbiter on the
+  east), and one in each bank channel and in the column-buffer channel. A
+  group keeps 4 um from the SRAMs, stays out of the spines and never
+  crosses a fence edge. The cells are FIRM and dont_touch, so the placers,
+  the tree builder, the repairs and revision B's ECO leave them where they
+  are. All are named ``spare_<region>_<group>_<role>``; a functional fix
+  cuts an input from its tie and wires the gate on the metal layers, and its
+  sign-off lists the used cells under ``[frozen] except`` by that prefix.
+  ``make check-targets`` counts them by region and checks each group's
+  make-up, ties and unloaded outputs.
 * Input and output. The soft-byte registers and the input FIFO lie by the
   west pins below the west stack. The input control and the output unit are
   not fenced, and the placer puts them in the south of the centre band (in

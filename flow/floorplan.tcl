@@ -180,11 +180,18 @@ fence buffer_channel $buffer_channel {g_buffer\[\d\]\.u_ram\.}
 # Key equations: each engine's key_eq, which is nearly half of the logic,
 # in a region of its own side by side in the centre band, below the column
 # buffers and 150 um left for the column unit. A region gives its room to
-# its own cells, so sizing it for 46% of the synthesised area keeps these
-# rows under 70% once scan flops, repair and the neighbouring cells that
-# join the fence are in (at 48%, 1 of 1,978 bins of 30 um reached 72%; at
-# 50%, 7 of 1,932 reached 75%). The rest of each engine is left to the
-# placer around its key equation.
+# its own cells, so its size sets the fill of these rows, which must stay
+# at most 70% full after revision A's repair for revision B's hold cells.
+# In the routed layout of the a_full4 sign-off, the cells inside each fence
+# after the last ECO (scan flops, repair, tree and hold cells, and the
+# neighbours that joined) had 1.231 and 1.197 times its array's synthesised
+# area, and the fullest 30 um bin of the two was 74.4% full, 1.32 times
+# the fuller fence's mean of 56.5%. Each fence is therefore sized for the larger growth at a
+# mean fill of 50%, so that its fullest bin ends near 66%, with the spare
+# cells' 0.8% on top. The rest of each engine is left to the placer around
+# its key equation.
+set key_growth 1.231
+set key_mean_fill 0.50
 set key_pattern {g_engine\[(\d+)\]\.u_trial_engine\.u_key_eq\.}
 set engines {}
 foreach inst [$block getInsts] {
@@ -202,7 +209,7 @@ set key_width [expr {floor(($band_right - $band_left) / [llength $engines] / $si
 set key_top [expr {$core_top - 2 * $buffer_height - $channel - 150.0}]
 foreach engine $engines {
   set pattern [format {g_engine\[%d\]\.u_trial_engine\.u_key_eq\.} $engine]
-  set height [expr {ceil([cell_area $pattern] / 0.46 / $key_width / $row_height) * $row_height}]
+  set height [expr {ceil([cell_area $pattern] * $key_growth / $key_mean_fill / $key_width / $row_height) * $row_height}]
   if {$key_top - $height < $core_bottom} {
     error "floorplan: key equation $engine needs $height um below $key_top"
   }
