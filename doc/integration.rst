@@ -75,8 +75,8 @@ clock. Either may be asserted alone; ``interface.rst`` gives the outcome.
 Scan
 ----
 
-Every flip-flop is a scan flip-flop, in sixteen chains of equal length within
-one cell. Group g holds chains 4g to 4g + 3, on ``scan_in[g]`` and
+Every flip-flop of the logic is a scan flip-flop, in sixteen chains of equal
+length within one cell; the spare cells' flip-flops are in no chain. Group g holds chains 4g to 4g + 3, on ``scan_in[g]`` and
 ``scan_out[g]``. The four chains of a group come from four regions of the
 block.
 
@@ -96,3 +96,23 @@ high, the clock gates are enabled by ``scan_en``, each reset comes straight
 from its pin, and SRAM read data is held at 0, so no unknown value reaches a
 scan cell or the compactor. A lockup latch is placed wherever a chain passes
 from ``demod_clk`` cells to ``core_clk`` cells. The shift clock is 25 MHz.
+
+Spare cells
+-----------
+
+The block carries 199 groups of spare cells for a later functional fix in
+the metal layers alone (1,990 cells, 28,885 um2, about 1% of the cells;
+``flow/spares.tcl``, ``doc/plan.rst``). A group is one row of ten cells: a
+2-input NAND, NOR, XOR and XNOR (``sg13g2_nand2_1``, ``nor2_1``,
+``xor2_1``, ``xnor2_1``), an inverter (``inv_2``), a buffer (``buf_2``), a
+2:1 mux (``mux2_1``), a flip-flop with reset (``dfrbp_1``) and two tie-low
+cells that hold every input. Outputs are unloaded; the flip-flop's clock,
+data and reset are tied low, so it draws no clock power and is in no chain.
+The groups stand at a 140 um pitch over the logic: 55 in each key-equation
+fence, 44 in the rest of the centre band, 18 in each south corner (beside
+the input unit on the west and the write-back arbiter on the east), and one
+in each of the nine SRAM channels. Every spare instance and net is named
+``spare_<region>_<group>_<role>``. A metal-only fix cuts a spare input from
+its tie net, wires the gate on Metal2 to Metal5, and lists the cells it used
+under ``[frozen] except`` of its sign-off, with its reason. Cell places and
+the front-end layers stay as released.

@@ -34,7 +34,8 @@ rtl of the first run
 final netlist. Both registers are in the layout's DEF under their own names,
 so the check pairs the write-back list with the Chien and Forney stage's
 list of the same name. equiv (layout against the synthesised netlist) and the
-project's eqcheck proof of the synthesised netlist against the RTL pass. A
+project's proof by the equivalence checker of the synthesised netlist against
+the RTL pass. A
 ``[[retimed]]`` entry for both lists was added to
 ``signoff/rs_frame_dec.common.toml`` after this run; rtl has not run with it,
 so ``rs_frame_dec:rtl`` stays in ``signoff/pending``.

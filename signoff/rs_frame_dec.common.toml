@@ -105,4 +105,4 @@ extra_rules = false
 # netlist equal to the RTL, and equiv the layout to the synthesised netlist.
 [[retimed]]
 registers = ["u_wb_arbiter.list_byte*", "g_engine*.u_trial_engine.u_chien_forney.list_byte*"]
-reason = "rtl cannot pair these write-back list registers with their namesakes in the Chien and Forney stage; eqcheck proves them (make equivalence)"
+reason = "rtl cannot pair these write-back list registers with their namesakes in the Chien and Forney stage; the equivalence checker proves them (make equivalence)"
