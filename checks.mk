@@ -4,7 +4,7 @@ CHECKS = build/checks
 LAST_DATABASE := $(lastword $(sort $(wildcard $(BUILD)/[3-9]_*.odb)))
 SLOW_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: scan-flush check-targets equivalence clock-report
+.PHONY: scan-flush check-targets equivalence clock-report timing-compare
 
 # Netlist of the last layout stage. The checks take the layout as it
 # stands, so they never start the flow.
@@ -71,3 +71,14 @@ clock-report:
 	mkdir -p $(CHECKS)
 	REPORT=$(CHECKS)/clock_report.txt DATABASE=$(CLOCK_DATABASE) $(call layout,flow/clock_report.tcl,$(CHECKS)/clock_report.log)
 	cat $(CHECKS)/clock_report.txt
+
+# The flow's own timing of a routed stage (slack table, the ten worst setup
+# and hold endpoints of each scene with full clock paths, serial shift
+# beside broadcast shift), for comparison with sign-off's; TIMING_ENDPOINTS
+# may name a file of further endpoints. It reports and does not judge.
+TIMING_STAGE ?= 5_4_eco
+timing-compare:
+	@test -f "$(BUILD)/$(TIMING_STAGE).odb" || { echo "no database $(BUILD)/$(TIMING_STAGE).odb"; exit 1; }
+	mkdir -p $(CHECKS)/timing_compare
+	TIMING_INPUT=$(TIMING_STAGE) TIMING_OUT=$(CHECKS)/timing_compare $(call layout,flow/timing_compare.tcl,$(CHECKS)/timing_compare.log)
+	cat $(CHECKS)/timing_compare/slack.txt

@@ -1,5 +1,23 @@
 # rs_frame_dec: sign-off settings that revisions A and B share
 
+# Standard cells at the three corners from the kit's own Liberty files
+# (revision 0.1.4), which the flow times with, in place of the flow
+# platform's copies (revision 0.1.3). The kit's revision gives 206 input pins
+# a capacitance range; timed with the platform's copies, the routed layout of
+# run a_full4 read setup 0.21 ns and hold 21 ps better than the flow's own
+# timing (runs/timing_correlation.rst).
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 # SRAMs, from the kit
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
