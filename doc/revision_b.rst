@@ -17,13 +17,22 @@ Hold uncertainty, both clocks         40 ps         60 ps
 Max transition, data nets             1.2 ns        0.75 ns
 Max transition, clock nets            0.5 ns        0.5 ns
 Hold cells added                      --            under 2% of the cell area
-Cells added                           --            at most 2% (3,922)
-Cells moved                           --            at most 5% (9,806)
+Cells added                           --            at most 2% (3,927)
+Cells moved                           --            at most 5% (9,817)
 Setup, both clocks                    met           met
 ====================================  ============  ============
 
-The cell counts are shares of revision A's 196,131 placed cells, fill cells
-left out. Every other limit, port budget and timing exception is revision
+The cell counts are shares of revision A's 196,357 placed cells (its
+layout with spare cells, run a_full5), fill cells left out. The target
+"hold buffers under 2% of cell area" is read for the hold cells that the
+ECO adds: the delay cells and the cells named hold* by the repair that
+revision A lacks, over revision B's standard-cell area (fill and SRAMs left
+out). ``make hold-area-b`` gives that figure and a second one, every hold
+cell in revision B's database with revision A's own hold repair included
+(every cell named hold*, and every delay cell but the clock trees'), and
+fails if either reaches 2%. In the layout signed off in run b_full3 the
+ECO's own hold cells are 139 cells, 1,342.7 um2 or 0.047% of 2,858,005 um2,
+and every hold cell of the database 2,760 cells, 25,715.5 um2 or 0.900%. Every other limit, port budget and timing exception is revision
 A's. The constraints of each mode are in ``eco/constraints/``: each reads
 revision A's file for that mode and then ``revision_b.sdc``, which sets the
 hold uncertainty and the data-net transition limit.

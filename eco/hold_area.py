@@ -1,18 +1,22 @@
-"""Hold cells that revision B added, against its standard-cell area.
+"""Hold cells of revision B against its standard-cell area, read two ways.
 
 python3 eco/hold_area.py REVISION_A.def REVISION_B.def [--limit PERCENT]
 
-A hold cell is an instance of revision B that revision A lacks and that
-hold repair put in: a delay cell, or a cell named hold* by the repair.
-Fill cells are left out of both counts. Exits 1 when the hold cells reach
-the limit (2% of the cell area by default), and 2 when a file cannot be
-read in full.
+The target "hold buffers under 2% of cell area" is read for the ECO's own
+cells: an instance of revision B that revision A lacks and that hold repair
+put in, a delay cell or a cell named hold* by the repair. The second figure
+takes every hold cell in revision B's database, revision A's included: every
+cell named hold*, and every delay cell but the clock trees' (named
+<clock port>_delay_<n> by the tree stage). Fill cells are left out of all
+counts. Exits 1 when either figure reaches the limit (2% of the cell area by
+default), and 2 when a file cannot be read in full.
 """
 import argparse
 import os
 import re
 import sys
 
+CLOCK_DELAY = re.compile(r"^\w+_clk_delay_\d+$")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\b.*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 
 
@@ -88,6 +92,8 @@ def main():
     cell_area = 0.0
     hold_area = 0.0
     hold_cells = 0
+    all_hold_area = 0.0
+    all_hold_cells = 0
     added = 0
     for name, master in final.items():
         if is_fill(master) or master.startswith("RM_IHPSG13_"):
@@ -96,6 +102,9 @@ def main():
             print(f"hold area: no size for {master} ({name})")
             return 2
         cell_area += sizes[master]
+        if name.startswith("hold") or (master.startswith("sg13g2_dlygate") and not CLOCK_DELAY.match(name)):
+            all_hold_cells += 1
+            all_hold_area += sizes[master]
         if name in start:
             continue
         added += 1
@@ -104,9 +113,12 @@ def main():
             hold_area += sizes[master]
 
     share = 100.0 * hold_area / cell_area
+    all_share = 100.0 * all_hold_area / cell_area
     print(f"hold area: {added} cells added, {hold_cells} of them hold cells")
     print(f"hold area: {hold_area:.1f} um2 of {cell_area:.1f} um2 of standard cells, {share:.3f}% against {arguments.limit}%")
-    if share >= arguments.limit:
+    print(f"hold area: every hold cell in revision B, revision A's included: {all_hold_cells} cells, "
+          f"{all_hold_area:.1f} um2, {all_share:.3f}% against {arguments.limit}%")
+    if share >= arguments.limit or all_share >= arguments.limit:
         print("HOLD AREA FAIL")
         return 1
     print("HOLD AREA PASS")

@@ -52,11 +52,11 @@ name = "*"
 modes = ["shift_bcast", "shift_serial"]
 uncertainty_ns = [0.06, 0.35]
 
-# At most 2% of revision A's 196,131 placed cells (fill excluded) added, and 5% moved.
+# At most 2% of revision A's 196,357 placed cells (fill excluded) added, and 5% moved.
 [[goal]]
 figure = "cells_added"
-max = 3922
+max = 3927
 
 [[goal]]
 figure = "cells_moved"
-max = 9806
+max = 9817

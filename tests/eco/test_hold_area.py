@@ -65,3 +65,14 @@ def test_unknown_cell_refused(tmp_path):
     final = start + [("hold1", "sg13g2_dlygate4sd1_1")]
     result = run(tmp_path, start, final)
     assert result.returncode == 2, result.stdout
+
+
+def test_revision_a_hold_cells_count_in_the_second_figure(tmp_path):
+    start = [(f"u{index}", "sg13g2_buf_2") for index in range(100)] + \
+        [(f"hold_a{index}", "sg13g2_buf_2") for index in range(3)] + [("core_clk_delay_0", "sg13g2_dlygate4sd3_1")]
+    final = start + [("hold1", "sg13g2_dlygate4sd3_1")]
+    result = run(tmp_path, start, final)
+    assert result.returncode == 1, result.stdout
+    assert "1 cells added, 1 of them hold cells" in result.stdout
+    assert "revision A's included: 4 cells, 132.3 um2" in result.stdout
+    assert "HOLD AREA FAIL" in result.stdout
