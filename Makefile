@@ -146,3 +146,5 @@ include eco/revision_b.mk
 include tests/tests.mk
 
 include checks.mk
+
+include tests/mutants/mutants.mk

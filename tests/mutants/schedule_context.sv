@@ -1,0 +1,158 @@
+// Slot schedule with the units that start its passes, gate its clock and
+// give its configuration; all other inputs are free
+
+module schedule_context (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        fifo_valid,
+  input  logic [15:0] fifo_data,
+  input  logic        demod_reset_request,
+  input  logic        all_pass,
+  input  logic        recheck_done,
+  input  logic        out_done,
+  input  logic        wb_busy,
+
+  output logic        fifo_pop,
+  output logic        frame_start,
+  output logic        frame_loaded,
+  output logic        frame_aborted,
+  output logic [7:0]  cfg_columns,
+  output logic [5:0]  cfg_parity,
+  output logic [7:0]  cfg_rows,
+  output logic [2:0]  cfg_passes,
+  output logic [3:0]  cfg_patterns,
+  output logic [41:0] cfg_erasures,
+  output logic [6:0]  cfg_column_base,
+  output logic [15:0] trailer_dropped,
+  output logic [15:0] trailer_length_errors,
+  output logic        load_write,
+  output logic [6:0]  load_column,
+  output logic [7:0]  load_row,
+  output logic [15:0] load_entry,
+  output logic        status_write,
+  output logic [7:0]  status_row,
+  output logic        status_pass,
+  output logic        load_enable,
+  output logic        pass_start,
+  output logic        recheck_start,
+  output logic        out_start,
+  output logic [2:0]  passes_run,
+  output logic        columns_active,
+  output logic        recheck_active,
+  output logic        out_active,
+  output logic        running,
+  output logic        pass_done,
+  output logic        slot_start,
+  output logic [5:0]  slot_cycle,
+  output logic [5:0]  word_count,
+  output logic        stream_read,
+  output logic [6:0]  stream_column,
+  output logic [5:0]  stream_word,
+  output logic        stream_buffer,
+  output logic        s1_compute,
+  output logic [2:0]  s1_group,
+  output logic        s1_buffer,
+  output logic [1:0]  buffer_read,
+  output logic [5:0]  buffer_address,
+  output logic [1:0]  buffer_valid,
+  output logic [5:0]  buffer_word,
+  output logic        s3_active,
+  output logic [6:0]  s3_column,
+  output logic        s3_first_group,
+  output logic        s3_last_group
+);
+
+  logic columns_clk;
+
+  in_ctrl u_in_ctrl (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .fifo_valid            (fifo_valid),
+    .fifo_data             (fifo_data),
+    .fifo_pop              (fifo_pop),
+    .load_enable           (load_enable),
+    .demod_reset_request   (demod_reset_request),
+    .frame_start           (frame_start),
+    .frame_loaded          (frame_loaded),
+    .frame_aborted         (frame_aborted),
+    .cfg_columns           (cfg_columns),
+    .cfg_parity            (cfg_parity),
+    .cfg_rows              (cfg_rows),
+    .cfg_passes            (cfg_passes),
+    .cfg_patterns          (cfg_patterns),
+    .cfg_erasures          (cfg_erasures),
+    .cfg_column_base       (cfg_column_base),
+    .trailer_dropped       (trailer_dropped),
+    .trailer_length_errors (trailer_length_errors),
+    .load_write            (load_write),
+    .load_column           (load_column),
+    .load_row              (load_row),
+    .load_entry            (load_entry),
+    .status_write          (status_write),
+    .status_row            (status_row),
+    .status_pass           (status_pass)
+  );
+
+  frame_ctrl u_frame_ctrl (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .frame_start    (frame_start),
+    .frame_loaded   (frame_loaded),
+    .frame_aborted  (frame_aborted),
+    .all_pass       (all_pass),
+    .cfg_passes     (cfg_passes),
+    .pass_done      (pass_done),
+    .recheck_done   (recheck_done),
+    .out_done       (out_done),
+    .load_enable    (load_enable),
+    .pass_start     (pass_start),
+    .recheck_start  (recheck_start),
+    .out_start      (out_start),
+    .passes_run     (passes_run),
+    .columns_active (columns_active),
+    .recheck_active (recheck_active),
+    .out_active     (out_active)
+  );
+
+  // functional mode: the gate's test enable is low
+  cg_wrap u_columns_gate (
+    .clk         (clk),
+    .enable      (columns_active),
+    .test_enable (1'b0),
+    .gated_clk   (columns_clk)
+  );
+
+  slot_schedule #(
+    .ENGINES (2)
+  ) u_schedule (
+    .clk             (columns_clk),
+    .rst_n           (rst_n),
+    .pass_start      (pass_start),
+    .cfg_columns     (cfg_columns),
+    .cfg_column_base (cfg_column_base),
+    .cfg_rows        (cfg_rows),
+    .cfg_patterns    (cfg_patterns),
+    .wb_busy         (wb_busy),
+    .running         (running),
+    .pass_done       (pass_done),
+    .slot_start      (slot_start),
+    .slot_cycle      (slot_cycle),
+    .word_count      (word_count),
+    .stream_read     (stream_read),
+    .stream_column   (stream_column),
+    .stream_word     (stream_word),
+    .stream_buffer   (stream_buffer),
+    .s1_compute      (s1_compute),
+    .s1_group        (s1_group),
+    .s1_buffer       (s1_buffer),
+    .buffer_read     (buffer_read),
+    .buffer_address  (buffer_address),
+    .buffer_valid    (buffer_valid),
+    .buffer_word     (buffer_word),
+    .s3_active       (s3_active),
+    .s3_column       (s3_column),
+    .s3_first_group  (s3_first_group),
+    .s3_last_group   (s3_last_group)
+  );
+
+endmodule
