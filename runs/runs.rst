@@ -25,7 +25,13 @@ B sign-off b_full1                 2aa5a10   sign-off        +0.364   0      +0.
 B ECO, clock cells kept            541437b   ECO, GDS        +0.183   0      +0.051  --        0            ``revision_b.rst``
 whole sign-off a_full4, PASS       541437b   sign-off        +0.334   0      +0.088  --        --           ``signoff_whole.rst``
 B sign-off b_full2, PASS           b23424d   sign-off        +0.415   0      +0.072  --        --           ``revision_b.rst``
+timing of a_full4, kit Liberty      6ad20c9   sign-off timing +0.120   0      +0.067  --        --           ``timing_correlation.rst``
+spare cells, larger fences         1285dc8   ECO, GDS        +0.165   0      +0.030  0         0            5.34 mm2, 74.8%
+B ECO on that layout               1285dc8   ECO, GDS        +0.192   0      +0.023  --        0            ``closure.rst``
+whole sign-off a_full5, rtl open   1285dc8   sign-off        +0.194   0      +0.029  --        --           ``closure.rst``
+B sign-off b_full3, rtl open       88b1139   sign-off        +0.221   0      +0.021  --        --           ``closure.rst``
 =================================  ========  ==============  =======  =====  ======  ========  ===========  ==========================
 
 Records: ``trial_synthesis.rst``, ``placement_first.rst``, ``layout_checks.rst``, ``route_first.rst``,
-``signoff_first.rst``, ``signoff_whole.rst``, ``revision_b.rst``.
+``signoff_first.rst``, ``signoff_whole.rst``, ``revision_b.rst``, ``timing_correlation.rst``,
+``mutant_proofs.rst``, ``closure.rst``.

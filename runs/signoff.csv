@@ -1,29 +1,29 @@
 name,figure,value
 rs_frame_dec,bench_frame_cycles,131773
-rs_frame_dec,cell_area_um2,2.84063e+06
+rs_frame_dec,cell_area_um2,2.83773e+06
 rs_frame_dec,core_area_um2,7.13551e+06
 rs_frame_dec,die_area_um2,7.24387e+06
 rs_frame_dec,excepted_endpoints,30376
 rs_frame_dec,exceptions,21
-rs_frame_dec,hold_slack_ns,0.088186
+rs_frame_dec,hold_slack_ns,0.02915
 rs_frame_dec,max_delays_ns,7.692
 rs_frame_dec,period_ns,7.692
-rs_frame_dec,power_mw,123.514
-rs_frame_dec,setup_slack_ns,0.334479
+rs_frame_dec,power_mw,120.221
+rs_frame_dec,setup_slack_ns,0.19399
 rs_frame_dec,synth_cells,157441
 rs_frame_dec,timed_endpoints,148079
-rs_frame_dec,wire_length_um,1.59162e+07
+rs_frame_dec,wire_length_um,1.51193e+07
 rs_frame_dec-b,bench_frame_cycles,131773
-rs_frame_dec-b,cell_area_um2,2.8671e+06
+rs_frame_dec-b,cell_area_um2,2.858e+06
 rs_frame_dec-b,core_area_um2,7.13551e+06
 rs_frame_dec-b,die_area_um2,7.24387e+06
 rs_frame_dec-b,excepted_endpoints,30376
 rs_frame_dec-b,exceptions,21
-rs_frame_dec-b,hold_slack_ns,0.072342
+rs_frame_dec-b,hold_slack_ns,0.021427
 rs_frame_dec-b,max_delays_ns,7.692
 rs_frame_dec-b,period_ns,7.692
-rs_frame_dec-b,power_mw,123.129
-rs_frame_dec-b,setup_slack_ns,0.414814
+rs_frame_dec-b,power_mw,120.081
+rs_frame_dec-b,setup_slack_ns,0.220536
 rs_frame_dec-b,synth_cells,157441
 rs_frame_dec-b,timed_endpoints,148079
-rs_frame_dec-b,wire_length_um,1.57002e+07
+rs_frame_dec-b,wire_length_um,1.50332e+07
