@@ -277,4 +277,4 @@ shared with a CI run::
 
     signoff run signoff/rs_frame_dec.toml -D build=$NODFF --only rtl -j 6 --out $OUT
 
-@NODFF@
+Result: not yet recorded; the run was started at 23:58 UTC.
