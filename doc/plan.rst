@@ -395,7 +395,12 @@ in ``flow/`` find every object by its RTL name or its cell.
   cuts an input from its tie and wires the gate on the metal layers, and its
   sign-off lists the used cells under ``[frozen] except`` by that prefix.
   ``make check-targets`` counts them by region and checks each group's
-  make-up, ties and unloaded outputs.
+  make-up, ties and unloaded outputs. Sign-off's structure, crossings,
+  equiv, constrained and electrical checks pass with the spare cells
+  unlisted (runs a_full5 and b_full3), so no ``[[allow]]`` entry names
+  them; its rtl check did not run to its end on this layout
+  (``runs/closure.rst``), and the spare flip-flops are under test as the
+  cause.
 * Input and output. The soft-byte registers and the input FIFO lie by the
   west pins below the west stack. The input control and the output unit are
   not fenced, and the placer puts them in the south of the centre band (in
