@@ -277,4 +277,16 @@ shared with a CI run::
 
     signoff run signoff/rs_frame_dec.toml -D build=$NODFF --only rtl -j 6 --out $OUT
 
-Result: not yet recorded; the run was started at 23:58 UTC.
+It ended the same way, in 1,481 s (12.3 GB)::
+
+    ERROR rtl          0 of 1 items passed, 1481 s
+            error run: nothing behind [[retimed]] changed in the random cycles
+            (u_wb_arbiter.wb_byte[0], u_wb_arbiter.wb_byte[1], u_wb_arbiter.wb_byte[2] and 5 more)
+
+So the spare flip-flops are not the cause, and they stay. Two further
+rtl-only runs separate the other two changes since a_full4, the layout and
+the Liberty that sign-off reads: the new layout with sign-off's own choice of
+Liberty (the platform's copies), and a_full4's layout with the kit's
+Liberty.
+
+Results: not yet recorded; both runs were started at 00:30 UTC.
