@@ -289,4 +289,17 @@ the Liberty that sign-off reads: the new layout with sign-off's own choice of
 Liberty (the platform's copies), and a_full4's layout with the kit's
 Liberty.
 
-Results: not yet recorded; both runs were started at 00:30 UTC.
+==========================================  ====================  ==========================================
+Layout                                      Liberty in sign-off   rtl
+==========================================  ====================  ==========================================
+new (a_full5's DEF)                         platform's copies     stops the same way (ERROR, 1,447 s)
+a_full4's (the copy in the timing record)   kit's files           passes: 255 of 50,306 points on random
+                                                                  cycles, as in a_full4
+==========================================  ====================  ==========================================
+
+The Liberty is not the cause either: the new layout's netlist is. Its
+registers and RTL are the same as before; what differs is the spare cells'
+gates, and the repair and buffering that the new fences and timing gave.
+A fourth run takes the new DEF with every spare cell removed.
+
+Result: not yet recorded; the run was started at 00:48 UTC.
