@@ -1,5 +1,5 @@
 Closure: spare cells, key-equation room and one Liberty for flow and sign-off
-============================================================================
+=============================================================================
 
 Revision A laid out again from its floorplan with the changes of commits
 159b2b7 to 1285dc8, and revision B made again by its own script on it,
