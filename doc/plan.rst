@@ -399,8 +399,8 @@ in ``flow/`` find every object by its RTL name or its cell.
   equiv, constrained and electrical checks pass with the spare cells
   unlisted (runs a_full5 and b_full3), so no ``[[allow]]`` entry names
   them; its rtl check did not run to its end on this layout
-  (``runs/closure.rst``), and removing the spare flip-flops did not change
-  that.
+  (``runs/closure.rst``), and removing the spare flip-flops, or every
+  spare cell, did not change that.
 * Input and output. The soft-byte registers and the input FIFO lie by the
   west pins below the west stack. The input control and the output unit are
   not fenced, and the placer puts them in the south of the centre band (in

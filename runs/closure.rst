@@ -302,4 +302,19 @@ registers and RTL are the same as before; what differs is the spare cells'
 gates, and the repair and buffering that the new fences and timing gave.
 A fourth run takes the new DEF with every spare cell removed.
 
-Result: not yet recorded; the run was started at 00:48 UTC.
+It stops the same way (the pending row now turns it to open)::
+
+    ERROR rtl ... error run: nothing behind [[retimed]] changed in the random cycles
+    (u_wb_arbiter.wb_byte[0], u_wb_arbiter.wb_byte[1], u_wb_arbiter.wb_byte[2] and 5 more)
+    SIGNOFF PARTIAL rs_frame_dec (not signed off): 0 passed; open: rtl
+
+So no spare cell is the cause. What decides whether rtl can end is the rest
+of the netlist, the buffering and sizing that the repair gave this layout,
+with the same registers and the same function (equiv and ``make
+equivalence`` prove it). The write-back list cannot fill in a random run of
+20,000 cycles, so whether the registers behind it move at all depends on the
+comparison that the check settles on for a netlist; that is sign-off's own
+limit, and the row in ``signoff/pending`` says so. All four rtl-only runs
+used six threads beside other jobs: 1,481 s (no spare flip-flops), 1,447 s
+(platform Liberty), a pass on a_full4's layout, and the run without spare
+cells.

@@ -19,7 +19,7 @@ sign-off run a_full5 (layout of the flow inputs of commit 1285dc8, with
 `SIGNOFF FAIL` and the layout is **not signed off**. Revision B, the hold and
 transition ECO (`doc/revision_b.rst`), made by its script on that database,
 ends the same way in run b_full3: 29 checks pass, the frozen check against
-revision A's layout among them, and rtl cannot run. rtl stands in
+revision A's layout among them, and rtl cannot run to its end. rtl stands in
 `signoff/pending`; the project's `make equivalence` and sign-off's equiv pass
 in its place (`runs/closure.rst`). The earlier layout, without spare cells,
 was signed off in runs a_full4 and b_full2 (`runs/signoff_whole.rst`,
@@ -64,11 +64,13 @@ met with 29 and 17.
 
 Known weaknesses:
 
-- Sign-off's rtl check cannot run to its end on the layout with spare cells
-  (runs a_full5 and b_full3): its random cycles move none of the registers
-  behind the `[[retimed]]` write-back list. It stands in `signoff/pending`;
-  `make equivalence` stands in. So neither revision of this layout is signed
-  off.
+- Sign-off's rtl check cannot run to its end on this layout (runs a_full5
+  and b_full3): its random cycles move none of the registers behind the
+  `[[retimed]]` write-back list. It passed on the earlier layout with the
+  same entry, and stops the same way on this one without spare cells or
+  with the other Liberty (`runs/closure.rst`). It stands in
+  `signoff/pending`; `make equivalence` stands in. So neither revision of
+  this layout is signed off.
 - Hold at the fast corner ends at +0.029 ns (A) and +0.021 ns (B), on scan
   links into the Chien and Forney lists: the last ECO repairs hold to a
   margin of 0.03 ns only.
