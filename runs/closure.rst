@@ -318,3 +318,35 @@ limit, and the row in ``signoff/pending`` says so. All four rtl-only runs
 used six threads beside other jobs: 1,481 s (no spare flip-flops), 1,447 s
 (platform Liberty), a pass on a_full4's layout, and the run without spare
 cells.
+
+rtl without the ``[[retimed]]`` entry
+-------------------------------------
+
+The ``[[retimed]]`` entry for the two write-back lists was added for the
+earlier layout, on which rtl paired 54 bits of ``u_wb_arbiter.list_byte``
+with no register of the final netlist (``signoff_whole.rst``). With the entry,
+rtl needs its random cycles to move a register behind those lists, and on
+this layout none moves. Without the entry, rtl was run alone on the same
+routed layouts (build of the flow inputs of 1285dc8), each with the settings
+of commit bf9ae16 less that entry, six threads, beside view and clock-report
+runs::
+
+    signoff run NORETIMED.toml -D build=build/flow --only rtl -j 6 --out build/signoff/exp_noretimed
+    signoff run NORETIMED_B.toml -D build=build/flow --only rtl -j 6 --out build/signoff/exp_noretimed_b
+
+=========  ==========================  ============================================  ========  ===========
+Revision   Layout                      rtl                                           Wall      Peak memory
+=========  ==========================  ============================================  ========  ===========
+A          ``5_4_eco.def``             PASS, 7 of 7 items; 259 of 50,306 points on   15 min    12.9 GB
+                                       random cycles
+B          ``revision_b/6_5_eco.def``  PASS, 7 of 7 items; 259 of 50,306 points on   15 min    12.9 GB
+                                       random cycles
+=========  ==========================  ============================================  ========  ===========
+
+Every write-back list register is paired and proved on this layout: none of
+the 259 points left to the random cycles lies in the write-back arbiter or a
+Chien and Forney list (``points.txt``: the syndrome store of column 23 and
+the store spines' read registers). The entry was removed from
+``signoff/rs_frame_dec.common.toml`` and the rtl row from
+``signoff/pending``, which is empty again. The whole runs of both revisions
+with this setting are the release run (``release.rst``).

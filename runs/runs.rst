@@ -31,6 +31,7 @@ B ECO on that layout               1285dc8   ECO, GDS        +0.192   0      +0.
 whole sign-off a_full5, rtl open   1285dc8   sign-off        +0.194   0      +0.029  --        --           ``closure.rst``
 B sign-off b_full3, rtl open       88b1139   sign-off        +0.221   0      +0.021  --        --           ``closure.rst``
 rtl alone, four variants           113502b   sign-off rtl    --       --     --      --        --           ``closure.rst``
+rtl without [[retimed]], A and B   bf9ae16   sign-off rtl    --       --     --      --        --           ``closure.rst``
 =================================  ========  ==============  =======  =====  ======  ========  ===========  ==========================
 
 Records: ``trial_synthesis.rst``, ``placement_first.rst``, ``layout_checks.rst``, ``route_first.rst``,

@@ -116,11 +116,3 @@ driver = "sg13g2_buf_2"
 # on this die without finishing; a release leaves them out above 10,000 cells.
 [decks]
 extra_rules = false
-
-# The rtl check pairs 54 bits of the write-back list with no register of
-# the final netlist, and finds their namesakes in the Chien and Forney
-# stage only there. The project's equivalence check proves the synthesised
-# netlist equal to the RTL, and equiv the layout to the synthesised netlist.
-[[retimed]]
-registers = ["u_wb_arbiter.list_byte*", "g_engine*.u_trial_engine.u_chien_forney.list_byte*"]
-reason = "rtl cannot pair these write-back list registers with their namesakes in the Chien and Forney stage; the equivalence checker proves them (make equivalence)"
