@@ -4,29 +4,85 @@ Integration notes
 ``rs_frame_dec`` is one flat hard block. It sits between the SCCC outer decoder
 on its west side and the transport demultiplexer on its east side, and takes
 its clocks, resets and test pins from the south. This document gives what the
-chip needs to place, feed, clock and test it. Figures come from the layout run
-recorded in ``runs/`` and named there.
+chip needs from the block as released: the hand-off views and how each was
+checked, the outline and pins, clocks, port timing, power, resets, test,
+spare cells, revision B's differences and the weaknesses that bear on
+integration. Figures name the run that gave them; the release run is
+recorded in ``runs/release.rst``.
+
+Hand-off views
+--------------
+
+``make views`` (revision A) and ``make views-b`` (revision B) build every view
+from the committed files, after the layout stages that they need. A's files lie
+under ``build/flow/`` and B's under ``build/flow/revision_b/``; ``views/`` below
+is each revision's view folder. The Liberty views are written one corner a
+session (``flow/timing_model.tcl``), from the functional constraints without
+their ``set_driving_cell`` lines, so that a corner's model takes no other
+corner's delays and no driver of the block's own choosing.
+
+=====================  ==========================================  ========  ======================  =====================  ==============================================
+View                   File                                        Revision  Corner or mode          Built by               Checked by
+=====================  ==========================================  ========  ======================  =====================  ==============================================
+Routed database        ``5_4_eco.odb`` and ``.def``                A         --                      ``make eco``           whole sign-off (``make signoff-a``)
+                       ``revision_b/6_5_eco.odb`` and ``.def``     B         --                      ``make eco-b``         whole sign-off (``make signoff-b``), frozen
+                                                                                                                           against A
+GDS                    ``rs_frame_dec.gds``                        A, B      --                      ``make gds``,          sign-off's drc and lvs
+                                                                                                     ``gds-b``
+Layout netlist         ``views/rs_frame_dec.v``                    A, B      --                      ``make views``,        ``make check-netlist``, ``check-netlist-b``:
+                                                                                                     ``views-b``            equal to the netlist of the DEF that sign-off
+                                                                                                                            judged; read with each mode's SDC
+LEF abstract           ``views/rs_frame_dec.lef``                  A, B      --                      ``make views``,        ``make check-lef``, ``check-lef-b``: outline,
+                                                                                                     ``views-b``            pins by edge and layer (table below), supply
+                                                                                                                            pins, obstructions
+Liberty                ``views/rs_frame_dec_slow.lib``,            A, B      slow, typical, fast     ``make views``,        ``make check-liberty``, ``check-liberty-b``:
+                       ``_typ.lib``, ``_fast.lib``                                                   ``views-b``            port arcs against flat timing of the routed
+                                                                                                                            database with the port budgets
+SPEF                   ``views/rs_frame_dec_slow.spef``,           A, B      slow, typical, fast     ``make views``,        ``make check-spef``, ``check-spef-b``: every
+                       ``_typ.spef``, ``_fast.spef``                                                 ``views-b``            loaded net annotated, with each load pin
+SDC                    ``views/rs_frame_dec_func.sdc``,            A, B      func, shift_bcast,      ``make views``,        ``make check-netlist``, ``check-netlist-b``:
+                       ``_shift_bcast.sdc``, ``_shift_serial.sdc``           shift_serial            ``views-b``            no name unmatched, no endpoint unconstrained
+=====================  ==========================================  ========  ======================  =====================  ==============================================
+
+Each check reads its view back and was seen to fail on damaged copies
+(``tests/views/``, ``make test-view-checks``). ``make signoff`` runs every
+one of them after the two whole sign-offs.
+
+The slow and fast SPEF files are the typical extraction with every
+capacitance scaled by 1.12 and 0.88 and the resistances unchanged, as
+sign-off extracts its corners (``flow/parasitics.tcl``).
 
 Outline and pins
 ----------------
 
-The die is a rectangle near 4:3, about 3.10 x 2.33 mm with the core 10 um
-inside it (layout run of commit f91888b; the outline follows the synthesised
-area at 66% utilisation). Signal pins are on Metal2 and Metal3, on the edges
-below the SRAM stacks.
+Both revisions have the same outline and pins (sign-off's frozen check on
+revision B holds ports, pin shapes, pin order and outline to revision A's).
+The die is 3,104.48 x 2,333.36 um (7,243,869 um2). In the block's own
+coordinates, which the DEF and the GDS use, its lower-left corner lies at
+(0.08, 1.34) um, on the placement-site grid; the LEF abstract therefore has
+``ORIGIN -0.080 -1.340`` and ``SIZE 3104.480 BY 2333.360``, so that a block
+placed at (x, y) has its lower-left corner there, and ``FOREIGN rs_frame_dec
+0 0`` for the GDS. The core is 10 um inside the die. Signal pins lie on the
+edges below the SRAM stacks: 53 on the west edge and 39 on the east edge on
+Metal3, 15 on the south edge on Metal2.
 
-=========  ====================================================================
-Edge       Pins
-=========  ====================================================================
-West       ``in_valid``, ``in_ready``, ``in_llr[47:0]`` (in bit order),
-           ``in_sof``, ``in_sor``, ``in_cfg``
-East       ``out_valid``, ``out_ready``, ``out_data[31:0]``, ``out_sof``,
-           ``out_sor``, ``out_eor``, ``out_row_err``, ``out_trailer``
-South      ``demod_clk`` and ``demod_rst_n`` west of centre, ``core_clk`` and
-           ``core_rst_n`` at the centre, the test pins east of centre
-=========  ====================================================================
+=========  =======  ============================================================
+Edge       Layer    Pins
+=========  =======  ============================================================
+West       Metal3   ``in_valid``, ``in_ready``, ``in_llr[47:0]`` (in bit order),
+                    ``in_sof``, ``in_sor``, ``in_cfg``
+East       Metal3   ``out_valid``, ``out_ready``, ``out_data[31:0]``, ``out_sof``,
+                    ``out_sor``, ``out_eor``, ``out_row_err``, ``out_trailer``
+South      Metal2   ``demod_clk``, ``demod_rst_n``, ``core_clk``, ``core_rst_n``,
+                    ``test_mode``, ``scan_en``, ``scan_serial``, ``scan_in[3:0]``,
+                    ``scan_out[3:0]``
+=========  =======  ============================================================
 
-Signals use Metal1 to Metal5 only. TopMetal2 is free for the chip.
+On the south edge ``demod_clk`` and ``demod_rst_n`` lie west of the centre,
+``core_clk`` and ``core_rst_n`` at the centre, and the test pins east of it.
+Signals use Metal1 to Metal5 only, and the supply pins ``VDD`` and ``VSS`` are
+on TopMetal1; the abstract obstructs Metal1 to Metal5 and TopMetal1 over the
+block. TopMetal2 is free for the chip.
 
 Port timing
 -----------
@@ -34,9 +90,30 @@ Port timing
 The block's port budgets are the specification's. West ports are timed on
 ``demod_clk`` with 4.6 ns outside the block, east ports on ``core_clk`` with
 3.85 ns outside it, both counted from the mean clock arrival at the block's
-registers. The outside driver is taken as ``sg13g2_buf_2``, the loads as 10 fF
+registers (the SDC's ``-reference_pin`` on a register clock pin near that
+mean). The outside driver is taken as ``sg13g2_buf_2``, the loads as 10 fF
 (west) and 20 fF (east). ``in_ready`` and ``out_valid`` come from flip-flops,
-and ``out_ready`` drives flip-flops only.
+and ``out_ready`` drives flip-flops only. Every output is driven by an
+``sg13g2_buf_4`` at the pin.
+
+As timed by sign-off (whole runs a_full5 and b_full3), every port path meets
+its budget: the worst input path has +0.846 ns of setup slack (``out_ready``
+to the output registers), the worst output +1.593 ns, and the worst port hold
++0.061 ns (``in_llr``, fast corner). The chip may take the block's side of
+each budget as met and must meet its own side: 4.6 ns and 3.85 ns from its
+registers, counted from the same mean arrival.
+
+The Liberty views carry each port's arcs at one corner. Their clock-to-output
+arcs are written without the 5% cell derate, and their setup and hold arcs
+on inputs with it, since the timer derates delays and not check arcs: a chip
+that applies the same 5% derate to the block's instance times the block as
+sign-off did (``make check-liberty``: every port within 1 ps of flat timing
+at each corner, tolerance 5 ps, derived in ``tests/views/check_liberty.tcl``).
+Timed without the derate, the outputs read about 5% of their path too early.
+The reset pins' arcs hold the registers' clock latency, so a chip that times
+them with ``-ignore_clock_latency`` reads them about 2.5 ns optimistic at the
+slow corner; they are asynchronous and need only the block's release
+sequence (see Resets).
 
 Clocks
 ------
@@ -45,25 +122,64 @@ Clocks
 functional mode. Every path between them goes through the block's own
 synchronisers or the input FIFO, and is bounded to one ``core_clk`` period.
 
+Each clock pin feeds one tree inside the block; ``core_clk``'s has an early
+branch to the 18 SRAMs. The insertion delay from the pin to the sinks, rising
+edge, extracted wires, one corner a session (``make insertion-delay``, the
+release layout; A and B differ by under 15 ps):
+
+==========  ==============  ===========  ===========  ===========
+Clock       Sinks           Slow         Typical      Fast
+==========  ==============  ===========  ===========  ===========
+core_clk    14,684 regs.    2.811 mean   1.784 mean   1.194 mean
+                            2.708-2.990  1.716-1.956  1.126-1.353
+core_clk    18 SRAMs        1.393 mean   0.887 mean   0.608 mean
+demod_clk   361 regs.       2.546 mean   1.618 mean   1.108 mean
+==========  ==============  ===========  ===========  ===========
+
+The chip balances its own interface registers against the mean register
+insertion delay of each clock: a chip register that launches into the west
+ports, or captures from them, should see ``demod_clk`` that much later than
+the block's ``demod_clk`` pin, and likewise for ``core_clk`` on the east
+ports, at each corner. The Liberty views include this delay in their arcs,
+so a chip timed with them sees it without further setting. The port budgets
+above hold only with this balance; any difference between the chip's
+arrival at its registers and the block's mean comes off one side of the
+budget (setup or hold).
+
 In the scan modes both clock pins must carry one tester clock, in phase, at
 25 MHz. The shift-mode constraints time the crossings as synchronous paths, so
 a capture cycle that launches on one clock tree and captures on the other is
-timed and repaired for setup and hold. A chip that drives the two pins from
-different tester clocks would capture unknown values at the compactor.
+timed and repaired for setup and hold, with the two pins' edges taken as
+equal. The shift constraints hold no skew between the pins, so any skew that
+the chip brings comes off the setup or hold slack of the paths between the
+two trees: feed both pins from one point of the tester clock. A chip that
+drives the two pins from different tester clocks would capture unknown
+values at the compactor.
 
 Power
 -----
 
 The supply pins are the block's vertical TopMetal1 straps, VDD and VSS, 3.0 um
-wide at a 60.48 um pitch over the whole core. The chip joins them from
-horizontal TopMetal2 straps. The block's IR-drop figure assumes feed points
-where TopMetal2 straps cross the TopMetal1 straps, at every crossing of a
-TopMetal2 strap pair every 120 um in y; the sign-off configuration lists the
-points. The drop of the chip's own grid and package adds to the block's.
+wide at a 60.48 um pitch over the whole core, 51 of each. The chip joins them
+from horizontal TopMetal2 straps. The block's IR-drop figure assumes feed
+points where TopMetal2 straps cross the TopMetal1 straps, at every crossing
+of a TopMetal2 strap pair every 120 um in y: 969 points per rail, 19 rows from
+y = 71.34 um to 2,231.34 um in the block's coordinates
+(``signoff/rs_frame_dec.power.toml``, written by ``flow/power_sources.py``).
+
+The specification allows 3% static drop per rail, shared between the block
+and the chip, since their drops add. The block's own drop from those feed
+points is 0.086% (A) and 0.126% (B) of 1.2 V (whole runs a_full5 and
+b_full3, 120 mW). The block claims 0.5% of the budget, about four times its
+worst figure, for feed points that the chip places otherwise than assumed;
+the chip keeps its grid and package drop to the feed points within 2.5% per
+rail. With fewer TopMetal2 straps than assumed, the block's share must be
+measured again with the chip's own feed points.
 
 Inside the block, Metal1 rails run along the cell rows and connect to every
 TopMetal1 strap. Metal5 straps cross the SRAMs' Metal4 supply pins
-(``VDD!``, ``VDDARRAY!``, ``VSS!``) in a grid over each macro.
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) in a grid over each macro. There are no
+Metal5 straps over the logic.
 
 Resets
 ------

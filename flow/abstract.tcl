@@ -9,6 +9,26 @@ set views $build/views
 file mkdir $views
 
 write_abstract_lef $views/rs_frame_dec.lef
+
+# The die's lower-left corner lies off the coordinate origin, on the site
+# grid, and the writer gives SIZE as the die's upper-right corner, with no
+# ORIGIN. The abstract takes the die's width and height as its SIZE and an
+# ORIGIN that brings the lower-left corner to the placement point; shapes,
+# and the GDS (FOREIGN at 0 0), keep the layout's own coordinates.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set origin [format "ORIGIN %.3f %.3f ;" [expr {-[$die xMin] / double($dbu)}] [expr {-[$die yMin] / double($dbu)}]]
+set size [format "SIZE %.3f BY %.3f ;" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+set file [open $views/rs_frame_dec.lef]
+set text [read $file]
+close $file
+if {[regexp {\n\s*ORIGIN } $text] || [regsub -all {\n(\s*)SIZE [0-9.]+ BY [0-9.]+ ;} $text "\n\\1$origin\n\\1$size" text] != 1} {
+  error "abstract: the LEF has an ORIGIN already, or not one SIZE line"
+}
+set file [open $views/rs_frame_dec.lef w]
+puts -nonewline $file $text
+close $file
 write_verilog -remove_cells [get_lib_cells sg13g2_fill_*] $views/rs_frame_dec.v
 
 # parasitics at the typical, slow and fast corners
