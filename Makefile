@@ -148,3 +148,11 @@ include tests/tests.mk
 include checks.mk
 
 include tests/mutants/mutants.mk
+
+include tests/views/views_lef_spef.mk
+
+include tests/views/views_lib_net.mk
+
+# every view check's damaged copies must fail, and the real views pass
+.PHONY: test-view-checks
+test-view-checks: test-view-checks-lef-spef test-view-checks-lib-net
