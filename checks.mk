@@ -82,3 +82,17 @@ timing-compare:
 	mkdir -p $(CHECKS)/timing_compare
 	TIMING_INPUT=$(TIMING_STAGE) TIMING_OUT=$(CHECKS)/timing_compare $(call layout,flow/timing_compare.tcl,$(CHECKS)/timing_compare.log)
 	cat $(CHECKS)/timing_compare/slack.txt
+
+# Clock insertion delay of each revision at each corner, one corner a
+# session, from the hand-off views' parasitics: figures for the chip's
+# clock balancing (doc/integration.rst). It reports and does not judge.
+.PHONY: insertion-delay
+insertion-delay:
+	mkdir -p $(CHECKS)
+	for corner in slow typ fast; do \
+	  CORNER=$$corner VIEWS=$(BUILD)/views DATABASE=$(BUILD)/5_4_eco.odb REPORT=$(CHECKS)/insertion_delay_a_$$corner.txt \
+	    $(LAYOUT) flow/insertion_delay.tcl > $(CHECKS)/insertion_delay_a_$$corner.log 2>&1 || { tail -5 $(CHECKS)/insertion_delay_a_$$corner.log; exit 1; }; \
+	  CORNER=$$corner VIEWS=$(BUILD)/revision_b/views DATABASE=$(BUILD)/revision_b/6_5_eco.odb REPORT=$(CHECKS)/insertion_delay_b_$$corner.txt \
+	    $(LAYOUT) flow/insertion_delay.tcl > $(CHECKS)/insertion_delay_b_$$corner.log 2>&1 || { tail -5 $(CHECKS)/insertion_delay_b_$$corner.log; exit 1; }; \
+	done
+	cat $(CHECKS)/insertion_delay_[ab]_*.txt

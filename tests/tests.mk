@@ -31,15 +31,29 @@ ci-flow: eco
 ci:
 	tests/ci.sh
 
-# Both revisions from this checkout to GDS and hand-off views, the whole
-# sign-off of each, one after the other, and the project's own layout
-# checks. It runs for hours and outside CI; every step runs, and the
+# The release run: both revisions from this checkout to GDS and hand-off
+# views, the whole sign-off of each with the release bars (nothing may be
+# open) and a new record, one after the other, and then every check of the
+# project's own. It runs for hours and outside CI. Every step runs, each
+# with its wall time and peak memory in $(RELEASE_STEPS)/steps.tsv, and the
 # target fails if any of them failed.
 SIGNOFF_CORES ?= 6
+RELEASE_STEPS = $(SIGNOFF_OUT)/release
+RELEASE_CHECKS = scan-flush check-targets clock-report equivalence \
+  equivalence-b hold-area-b clock-cells-b \
+  check-lef check-lef-b check-spef check-spef-b check-liberty check-liberty-b \
+  check-netlist check-netlist-b test-view-checks insertion-delay timing-compare \
+  mutant-proofs
+.PHONY: signoff-a signoff-b
 signoff:
-	$(MAKE) views views-b
+	rm -rf $(RELEASE_STEPS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/rs_frame_dec || status=1; \
-	signoff run signoff/rs_frame_dec_b.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/rs_frame_dec-b || status=1; \
-	for check in scan-flush clock-report equivalence equivalence-b hold-area-b clock-cells-b; do $(MAKE) $$check || status=1; done; \
-	exit $$status
+	for step in test eco gds eco-b gds-b views views-b signoff-a signoff-b $(RELEASE_CHECKS); do \
+	  tools/timed_step.sh $(RELEASE_STEPS) $$step $(MAKE) $$step || status=1; \
+	done; \
+	cat $(RELEASE_STEPS)/steps.tsv; exit $$status
+
+signoff-a:
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --record --out $(SIGNOFF_OUT)/rs_frame_dec
+signoff-b:
+	signoff run signoff/rs_frame_dec_b.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --record --out $(SIGNOFF_OUT)/rs_frame_dec-b
