@@ -24,15 +24,15 @@ corner's delays and no driver of the block's own choosing.
 =====================  ==========================================  ========  ======================  =====================  ==============================================
 View                   File                                        Revision  Corner or mode          Built by               Checked by
 =====================  ==========================================  ========  ======================  =====================  ==============================================
-Routed database        ``5_4_eco.odb`` and ``.def``                A         --                      ``make eco``           whole sign-off (``make signoff-a``)
-                       ``revision_b/6_5_eco.odb`` and ``.def``     B         --                      ``make eco-b``         whole sign-off (``make signoff-b``), frozen
-                                                                                                                           against A
-GDS                    ``rs_frame_dec.gds``                        A, B      --                      ``make gds``,          sign-off's drc and lvs
+Routed database        ``5_4_eco.odb`` and ``.def``                A         n/a                     ``make eco``           whole sign-off (``make signoff-a``)
+                       ``revision_b/6_5_eco.odb`` and ``.def``     B         n/a                     ``make eco-b``         whole sign-off (``make signoff-b``), frozen
+                                                                                                                            against A
+GDS                    ``rs_frame_dec.gds``                        A, B      n/a                     ``make gds``,          sign-off's drc and lvs
                                                                                                      ``gds-b``
-Layout netlist         ``views/rs_frame_dec.v``                    A, B      --                      ``make views``,        ``make check-netlist``, ``check-netlist-b``:
+Layout netlist         ``views/rs_frame_dec.v``                    A, B      n/a                     ``make views``,        ``make check-netlist``, ``check-netlist-b``:
                                                                                                      ``views-b``            equal to the netlist of the DEF that sign-off
                                                                                                                             judged; read with each mode's SDC
-LEF abstract           ``views/rs_frame_dec.lef``                  A, B      --                      ``make views``,        ``make check-lef``, ``check-lef-b``: outline,
+LEF abstract           ``views/rs_frame_dec.lef``                  A, B      n/a                     ``make views``,        ``make check-lef``, ``check-lef-b``: outline,
                                                                                                      ``views-b``            pins by edge and layer (table below), supply
                                                                                                                             pins, obstructions
 Liberty                ``views/rs_frame_dec_slow.lib``,            A, B      slow, typical, fast     ``make views``,        ``make check-liberty``, ``check-liberty-b``:
@@ -41,7 +41,8 @@ Liberty                ``views/rs_frame_dec_slow.lib``,            A, B      slo
 SPEF                   ``views/rs_frame_dec_slow.spef``,           A, B      slow, typical, fast     ``make views``,        ``make check-spef``, ``check-spef-b``: every
                        ``_typ.spef``, ``_fast.spef``                                                 ``views-b``            loaded net annotated, with each load pin
 SDC                    ``views/rs_frame_dec_func.sdc``,            A, B      func, shift_bcast,      ``make views``,        ``make check-netlist``, ``check-netlist-b``:
-                       ``_shift_bcast.sdc``, ``_shift_serial.sdc``           shift_serial            ``views-b``            no name unmatched, no endpoint unconstrained
+                       ``_shift_bcast.sdc``,                                 shift_serial            ``views-b``            no name unmatched, no endpoint unconstrained
+                       ``_shift_serial.sdc``
 =====================  ==========================================  ========  ======================  =====================  ==============================================
 
 Each check reads its view back and was seen to fail on damaged copies
@@ -125,14 +126,15 @@ synchronisers or the input FIFO, and is bounded to one ``core_clk`` period.
 Each clock pin feeds one tree inside the block; ``core_clk``'s has an early
 branch to the 18 SRAMs. The insertion delay from the pin to the sinks, rising
 edge, extracted wires, one corner a session (``make insertion-delay``, the
-release layout; A and B differ by under 15 ps):
+revision A's release layout; revision B's means lie within 15 ps of
+these):
 
 ==========  ==============  ===========  ===========  ===========
 Clock       Sinks           Slow         Typical      Fast
 ==========  ==============  ===========  ===========  ===========
-core_clk    14,684 regs.    2.811 mean   1.784 mean   1.194 mean
-                            2.708-2.990  1.716-1.956  1.126-1.353
-core_clk    18 SRAMs        1.393 mean   0.887 mean   0.608 mean
+core_clk    14,684 regs.    2.811 mean   1.784 mean   1.196 mean
+                            2.708-2.990  1.716-1.956  1.132-1.360
+core_clk    18 SRAMs        1.393 mean   0.887 mean   0.601 mean
 demod_clk   361 regs.       2.546 mean   1.618 mean   1.108 mean
 ==========  ==============  ===========  ===========  ===========
 
@@ -232,3 +234,41 @@ in each of the nine SRAM channels. Every spare instance and net is named
 its tie net, wires the gate on Metal2 to Metal5, and lists the cells it used
 under ``[frozen] except`` of its sign-off, with its reason. Cell places and
 the front-end layers stay as released.
+
+Revision B
+----------
+
+Revision B (``doc/revision_b.rst``) is a hold and transition ECO on revision
+A's routed database: 60 ps of hold uncertainty in place of 40, and 0.75 ns
+of data-net transition in place of 1.2. Its outline, pins, power grid, logic,
+registers, clock trees and SRAMs are revision A's (sign-off's frozen check;
+``make equivalence-b`` proves its layout netlist equal to A's in every mode).
+It adds buffers and delay cells, resizes cells and reroutes their nets
+(1,720 cells added and 988 moved in run b_full3). So for the chip:
+
+- the LEF abstract and the GDS's outline and pins are A's; the chip can take
+  either revision in the same place with the same wiring;
+- the Liberty, SPEF and netlist views are B's own and replace A's; the
+  mean insertion delays lie within 15 ps of A's (table above);
+- the SDC of each mode reads revision A's and adds the two tighter limits
+  (``eco/constraints/``).
+
+Known weaknesses that bear on integration
+-----------------------------------------
+
+- Hold ends at +0.029 ns (A) and +0.021 ns (B) at the fast corner, on scan
+  links into the Chien and Forney lists; the port hold margin is +0.061 ns.
+  A chip that brings skew between the clock pins and its interface registers
+  beyond the balance above takes it from these margins.
+- The slow and fast SPEF are the typical extraction with scaled
+  capacitance; resistance is the same at every corner.
+- The Liberty views hold the 5% derate in their input check arcs and not in
+  their clock-to-output arcs: the chip must apply the same derate to the
+  block's instance (Port timing).
+- There are no Metal5 straps over the logic; the block's IR drop is small
+  without them, but the figures rest on the assumed TopMetal2 feed points.
+- Revision B's clock arrivals differ from revision A's by up to 35 ps at
+  some registers with the trees' cells, places and sinks unchanged; the
+  cause was not traced.
+- Sign-off's rtl check leaves 259 of 50,306 compare points to random cycles
+  on both revisions; every other point is proved.

@@ -1,0 +1,77 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is the commit of the release run recorded in
+``runs/release.rst``: both revisions built from a clean checkout by
+``make signoff``, with their whole sign-offs at the release bars and every
+check of the project's own. What changed since the first signed-off layouts
+(revision A in run a_full4 at commit 541437b, revision B in run b_full2 at
+commit b23424d):
+
+Layout
+~~~~~~
+
+- Spare cells for metal-only fixes: 199 groups of ten cells (1,990 cells,
+  about 1% of the placed cells) at a 140 um pitch by region, fixed and
+  do-not-touch, in no scan chain (``flow/spares.tcl``; counted by
+  ``make check-targets``).
+- The key-equation fences are sized from the measured cell area of the first
+  layout, so that revision B's repair has room: the fullest key-equation bin
+  went from 74.4% to 66.7% after revision A and from 77.4% to 67.7% after
+  revision B, with no bin over 70%.
+- The die-area goal of at most 7,250,000 um2 is in the specification's
+  limits; the die is 7,243,869 um2, unchanged.
+- The layout's timing moved with these changes and with the Liberty below:
+  setup +0.194 ns and hold +0.029 ns for revision A, +0.221 ns and +0.021 ns
+  for revision B (runs a_full5 and b_full3, repeated by the release run).
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Sign-off reads the kit's own standard-cell Liberty (revision 0.1.4) at
+  each corner, as the flow does, in place of the flow platform's copies; the
+  flow's setup now reads within 29 ps of sign-off's, hold within 2 ps
+  (``runs/timing_correlation.rst``).
+- The ``[[retimed]]`` entry for the write-back lists is gone: on this layout
+  the rtl check pairs and proves those registers (``runs/closure.rst``), and
+  ``signoff/pending`` is empty.
+- Coverage runs in CI with the other source-only sign-off groups.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+- The LEF abstract's outline is fixed: it gives the die's width and height as
+  SIZE and an ORIGIN of -0.080 -1.340, since the die's lower-left corner lies
+  off the coordinate origin. Earlier abstracts gave the upper-right corner
+  as SIZE and no ORIGIN, so a block placed from them lay 0.08 um and 1.34 um
+  off its pins' edges.
+- Each view of both revisions is read back by a check of the project's own
+  (LEF, Liberty, netlist with SDC, SPEF), each seen to fail on damaged copies
+  (``doc/integration.rst``, ``tests/views/``).
+- ``make insertion-delay`` gives each clock's insertion delay at each corner.
+
+Project checks
+~~~~~~~~~~~~~~
+
+- ``make signoff`` times every step and runs the view checks, the insertion
+  delay report, the flow's timing comparison and the mutant proofs after
+  the two whole sign-offs, which now run with ``--release`` and ``--record``.
+- ``make hold-area-b`` reads revision B's hold-cell target two ways (the
+  ECO's own cells, and every hold cell with revision A's included) and fails
+  if either reaches 2%.
+- ``make mutant-proofs`` tries to prove surviving mutants 97, 102 and 107
+  unobservable (``runs/mutant_proofs.rst``).
+- ``make timing-compare`` gives the flow's worst paths to set beside
+  sign-off's.
+
+Integration
+~~~~~~~~~~~
+
+- ``doc/integration.rst`` gains the view table, the pin table by edge and
+  layer, the clocks' insertion delay at each corner and what the chip
+  balances against it, the port budgets as timed, the IR-drop share, the
+  spare cells, revision B's differences and the weaknesses that bear on
+  integration.
