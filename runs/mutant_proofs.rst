@@ -1,15 +1,92 @@
-Surviving mutants 97, 102 and 107: proofs by the equivalence checker
-====================================================================
+Surviving mutants 97, 102 and 107: proofs
+=========================================
 
 Sign-off's mutants check (runs a_full4 and a_full5) leaves four survivors on
 the bench. Mutant 22 (the stored fill flag of each entry, which nothing
-reads) stays listed with that reason. Mutants 97, 102 and 107 were said to
-change nothing at the ports by argument only; this record gives the attempt
-to prove each with the equivalence checker. None is proved yet, so all three
-stay open.
+reads) stays listed with that reason. Mutants 97, 102 and 107 change nothing
+at the ports: each is now proved unobservable at a boundary that holds the
+real modules wired as ``rs_frame_dec`` wires them, with every lemma that a
+proof assumes proved on its own. ``make mutant-proofs`` runs every proof and
+every negative case and passes (commit after 506bcb0; the first section
+below is the current method and result, the later ones the first attempt).
 
-Method
-------
+Current proofs
+--------------
+
+The store half of 97, 102 and 107 are model checks of a miter of the real
+module and its mutant (Yosys, then SymbiYosys with ABC's property-directed
+reachability; ``tests/mutants/formal/``, driven by ``prove.sh``), with the
+reset held for the first two cycles and free after. The output half of 97
+and the observable case still run on the equivalence checker. Each lemma
+has a false version that must fail, and each main proof must fail without
+its lemma assumptions, so that an assumption that makes everything pass is
+seen. A check that times out (``FORMAL_BUDGET``, 900 s) or ends otherwise
+counts as undecided and fails the target.
+
+====================  ===================================================  ==========================
+Proof                 Boundary                                             Result (wall time)
+====================  ===================================================  ==========================
+97                    ``out_unit_view`` (equivalence checker)              equivalent, exit 0, 3 s
+97_store              two ``frame_store``\ s, address raw against masked   proved, exit 0, 58 s
+                      by ``out_read``; outputs and all 16 macros' pins
+                      compared, the address only while ``A_MEN`` is high
+97_store_address      the same with the address compared always            fails, exit 1 (required)
+102_rows (lemma)      ``in_ctrl`` and ``frame_ctrl``: in the column state  proved, exit 0, 1 s
+                      and not at ``pass_start``, ``cfg_rows`` is
+                      unchanged since the last cycle
+102_rows_wrong        a false form of it                                   fails, exit 1 (required)
+102_gate (lemma)      ``frame_ctrl``, clock gate, ``slot_schedule``:       proved, exit 0, 1 s
+                      ``pass_start`` implies not running, and the column
+                      state outside ``pass_start`` held a cycle before
+102_gate_wrong        a false form of it                                   fails, exit 1 (required)
+102                   ``slot_schedule`` against its mutant on the column   proved, exit 0, 50 to 114 s
+                      clock, the two lemmas as input assumptions
+102_no_lemma          the same without them                                fails, exit 1 (required)
+107_result (lemma)    ``chien_forney``: a result comes only after slot     proved, exit 0, 1 s
+                      cycle 2
+107_result_wrong      a false form of it                                   fails, exit 1 (required)
+107_parity (lemma)    ``frame_ctrl``, clock gate, ``slot_schedule``:       proved, exit 0, 1 s
+                      slot cycle 2 falls on an odd cycle count since
+                      ``pass_start`` or reset
+107_parity_wrong      a false form of it                                   fails, exit 1 (required)
+107                   ``wb_arbiter`` against its mutant, results only on   proved, exit 0, 55 to 62 s
+                      even cycles (from the two lemmas)
+107_no_lemma          the same without that assumption                     fails, exit 1 (required)
+observable            ``out_unit_view`` with ``observable.patch``          not equivalent, exit 1
+                                                                           (required)
+====================  ===================================================  ==========================
+
+One whole ``make mutant-proofs`` took 10 min 15 s beside other runs; the ten
+proofs whose lemma harnesses were then changed to hold reset for two cycles
+ran again (9 min 6 s), with the same results. The release run repeats the
+whole target (``release.rst``).
+
+What the proofs assume, stated in their files too:
+
+- The kit's clock gate is replaced by a proof model written from the kit's
+  behaviour: a latch open while the clock is low, ANDed with the clock.
+- 97: each bank macro is a stub whose read data is one free value shared by
+  both frame stores, so both start with the same contents; the address is
+  compared only while ``A_MEN`` is high, as the kit's macro reads and writes
+  only then. 97_store_address shows that this is the assumption that the
+  proof needs.
+- 107: registers without a reset, and the correction lists, power up at 0 in
+  both designs; an index out of range (unreachable, since ``chosen`` is 0 or
+  1) reads 0 in both.
+- How the lemmas combine into each main proof's assumptions, and the two
+  halves of 97 into one statement, is argued in ``prove.sh``'s comments and
+  not checked as one formula. That each harness wires the modules as
+  ``rs_frame_dec.sv`` does (E = 2, functional mode) was checked by reading.
+
+First attempt (commit 6ad20c9)
+------------------------------
+
+Its harnesses for 102 and 107 (``schedule_context.sv``,
+``arbiter_context.sv``) and its bank model were removed with the current
+proofs; the record stands as it was run.
+
+Method of the first attempt
+---------------------------
 
 Each mutant is a patch in ``tests/mutants/`` (``97.patch``, ``102.patch``,
 ``107.patch``), made from the change that sign-off prints for it.
@@ -29,8 +106,8 @@ does, with every other input free, so that they allow more behaviour than the
 top does. That the wiring matches the top was checked by reading only. The
 harnesses fix E = 2 and hold ``scan_en`` low, so they cover functional mode.
 
-Results
--------
+Results of the first attempt
+----------------------------
 
 Commit 6ad20c9 with the files above; times are wall-clock, four threads,
 beside layout runs.

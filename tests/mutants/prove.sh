@@ -4,7 +4,8 @@
 #
 # Environment: REFERENCE (command with @TOP@, @OUT@ and @FILES@), EQUIVALENCE
 # (checker command taking a job file), JOB (job file), LIBERTY (cell and macro
-# Liberty files), WORK (build folder). mutants.mk sets them.
+# Liberty files), WORK (build folder), FORMAL_BUDGET (seconds for each model
+# check, 900 by default). mutants.mk sets them.
 set -euo pipefail
 
 root=$(pwd)
@@ -63,10 +64,6 @@ run() {
   cp -r "$root/rtl" "$dir/candidate/rtl"
   for side in golden candidate; do
     cp "$here"/*.sv "$dir/$side/"
-    # the proof model of the 512 x 64 macro, where a proof asks for it
-    if [[ " $* " == *" model "* ]]; then
-      cp "$here/model/ram_512x64.sv" "$dir/$side/rtl/ram_512x64.sv"
-    fi
   done
   if [[ $patch != none ]]; then
     patch -s -p1 -d "$dir/candidate" < "$here/$patch"
@@ -103,6 +100,97 @@ run() {
   return 1
 }
 
+# Model checks with Yosys and SymbiYosys (PDR in ABC), for a pair of designs
+# or a lemma on one design. formal/NAME.ys reads the sources: @GOLDEN@ is a
+# copy of rtl/, @MUTANT@ the same with PATCH applied, @DEFINES@ takes DEFINES.
+# EXPECT is pass (the check must end PASS, exit 0) or fail (it must end FAIL
+# with a trace, exit 1); any other end is exit 2, no answer.
+# formal NAME SCRIPT PATCH MULTICLOCK EXPECT DEFINES
+formal() {
+  local name=$1 script=$2 patch=$3 multiclock=$4 expect=$5 defines=$6
+  if [[ -n $only && $only != *" $name "* ]]; then
+    echo "mutant proof $name: not run (not named on the command line)"
+    return 0
+  fi
+  local dir=$WORK/$name
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp -r "$root/rtl" "$dir/golden"
+  cp -r "$root/rtl" "$dir/mutant"
+  if [[ $patch != none ]]; then
+    patch -s -p2 -d "$dir/mutant" < "$here/$patch"
+  fi
+
+  # the bank macros' pin views and shared read data, for the frame store pair
+  local connect="" stack bank index low high path
+  if [[ $script == 97_store ]]; then
+    for stack in 0 1; do
+      for bank in 0 1 2 3 4 5 6 7; do
+        index=$((8 * stack + bank))
+        low=$((228 * index))
+        high=$((low + 227))
+        path="g_stack[$stack].g_bank[$bank].u_bank_if.u_ram.u_macro"
+        connect+="connect -set pins_raw[$high:$low] \\u_raw.$path.proof_pins"$'\n'
+        connect+="connect -set pins_masked[$high:$low] \\u_masked.u_frame_store.$path.proof_pins"$'\n'
+        connect+="connect -set \\u_masked.u_frame_store.$path.proof_data \\u_raw.$path.proof_data"$'\n'
+      done
+    done
+  fi
+
+  local text
+  text=$(< "$here/formal/$script.ys")
+  text=${text//@GOLDEN@/$dir/golden}
+  text=${text//@MUTANT@/$dir/mutant}
+  text=${text//@FORMAL@/$here/formal}
+  text=${text//@HERE@/$here}
+  text=${text//@DEFINES@/$defines}
+  text=${text//@CONNECT@/$connect}
+  echo "$text" > "$dir/design.ys"
+  local top
+  top=$(sed -n 's/^hierarchy -top //p' "$dir/design.ys")
+  (cd "$dir" && yosys -q -l yosys.log -s design.ys > /dev/null 2>&1) || { tail -n 20 "$dir/yosys.log"; echo "mutant proof $name: exit 2, the design was not read"; return 1; }
+
+  cat > "$dir/check.sby" << END
+[options]
+mode prove
+multiclock $multiclock
+timeout ${FORMAL_BUDGET:-900}
+
+[engines]
+abc pdr
+
+[script]
+read_rtlil design.il
+prep -top $top
+
+[files]
+design.il
+END
+
+  local start status sby_status
+  start=$(date +%s)
+  set +e
+  (cd "$dir" && sby -f check.sby > run.log 2>&1)
+  sby_status=$?
+  set -e
+  local verdict
+  verdict=$(grep -h 'DONE (' "$dir/run.log" | tail -n 1 | sed 's/.*DONE (\([A-Z]*\).*/\1/')
+  # only PASS with sby's exit 0, or FAIL with a trace and sby's exit 2, counts
+  if [[ $sby_status -eq 0 && $verdict == PASS ]]; then
+    status=0
+  elif [[ $sby_status -eq 2 && $verdict == FAIL ]] && grep -q 'counterexample trace' "$dir/run.log"; then
+    status=1
+  else
+    status=2
+  fi
+  echo "mutant proof $name: exit $status, $(( $(date +%s) - start )) s: ${verdict:-no verdict} (model check)"
+  if [[ $expect == pass && $status -eq 0 ]] || [[ $expect == fail && $status -eq 1 ]]; then
+    return 0
+  fi
+  echo "mutant proof $name: expected $expect"
+  return 1
+}
+
 # proofs named on the command line, or all
 only=""
 if [[ $# -gt 0 ]]; then
@@ -113,23 +201,38 @@ failures=0
 
 # 97: out_row loads in every cycle. The frame store reads out_row and
 # out_column only while out_read is high, so the output unit is proved with
-# both shown only then, and the frame store is proved to ignore them
-# otherwise (with the macro's address taken only while it is enabled).
+# both shown only then. The frame store is proved to give the same outputs and
+# bank macro pins with the raw address as with the masked one, the address
+# pins compared only while the macro is enabled, which is all that the kit's
+# macro model reads; without that masking the check must fail.
 run 97 97.patch out_unit_view out_unit_view pass rs_pkg out_unit out_unit_view || failures=$((failures + 1))
-run 97_store none frame_store store_view pass model rs_pkg ram_512x64 bank_if store_spine frame_store store_view || failures=$((failures + 1))
+formal 97_store 97_store none off pass "" || failures=$((failures + 1))
+formal 97_store_address 97_store none off fail "-D ADDRESS_ALWAYS" || failures=$((failures + 1))
 
-# 102: word_count loads in every edge of the column clock. That clock runs
-# only while the frame control is in its column state, where the
-# configuration cannot change, so the boundary holds the input control, the
-# frame control, the clock gate and the schedule.
-run 102 102.patch schedule_context schedule_context pass rs_pkg in_ctrl frame_ctrl cg_wrap slot_schedule schedule_context || failures=$((failures + 1))
+# 102: word_count loads in every edge of the column clock. Lemmas: the row
+# count holds in a column pass after its first cycle (input and frame
+# control), and the column clock starts each pass with pass_start and the
+# schedule stopped, then runs without a gap (frame control, gate, schedule).
+# The schedule pair takes them as assumptions on its inputs, and must fail
+# without them. Each lemma must fail when its statement is made false (WRONG).
+formal 102_rows 102_rows none off pass "" || failures=$((failures + 1))
+formal 102_rows_wrong 102_rows none off fail "-DWRONG" || failures=$((failures + 1))
+formal 102_gate 102_gate none on pass "" || failures=$((failures + 1))
+formal 102_gate_wrong 102_gate none on fail "-DWRONG" || failures=$((failures + 1))
+formal 102 102 102.patch off pass "" || failures=$((failures + 1))
+formal 102_no_lemma 102 102.patch off fail "-DNO_LEMMA" || failures=$((failures + 1))
 
-# 107: solved toggles in every cycle without a result. Results come at slot
-# cycle 3 only, 64 cycles apart within a pass, so solved is right again at
-# each result, and pass_start clears it before the first. The boundary holds
-# the frame control and clock gate that run the schedule, the schedule, the
-# result stage of both trial engines and the arbiter.
-run 107 107.patch arbiter_context arbiter_context pass rs_pkg cg_wrap gf_inverse chien_forney slot_schedule frame_ctrl wb_arbiter arbiter_context || failures=$((failures + 1))
+# 107: solved toggles in every cycle without a result. Lemmas: a trial engine
+# gives a result only in the cycle after slot cycle 2, and slot cycle 2 falls
+# on an odd cycle counted from pass_start, so results come on even cycles.
+# The arbiter pair takes that as an assumption, and must fail without it.
+# Each lemma must fail when its statement is made false (WRONG).
+formal 107_result 107_result none on pass "" || failures=$((failures + 1))
+formal 107_result_wrong 107_result none on fail "-DWRONG" || failures=$((failures + 1))
+formal 107_parity 107_parity none on pass "" || failures=$((failures + 1))
+formal 107_parity_wrong 107_parity none on fail "-DWRONG" || failures=$((failures + 1))
+formal 107 107 107.patch off pass "" || failures=$((failures + 1))
+formal 107_no_lemma 107 107.patch off fail "-DNO_LEMMA" || failures=$((failures + 1))
 
 # the same boundary with a change that reaches its ports
 run observable observable.patch out_unit_view out_unit_view fail rs_pkg out_unit out_unit_view || failures=$((failures + 1))
