@@ -33,7 +33,8 @@ ci:
 
 # The release run: both revisions from this checkout to GDS and hand-off
 # views, the whole sign-off of each with the release bars (nothing may be
-# open) and a new record, one after the other, and then every check of the
+# open; figures within 2% of runs/signoff.csv, which a release may not
+# write), one after the other, and then every check of the
 # project's own. It runs for hours and outside CI. Every step runs, each
 # with its wall time and peak memory in $(RELEASE_STEPS)/steps.tsv, and the
 # target fails if any of them failed.
@@ -54,6 +55,6 @@ signoff:
 	cat $(RELEASE_STEPS)/steps.tsv; exit $$status
 
 signoff-a:
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --record --out $(SIGNOFF_OUT)/rs_frame_dec
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/rs_frame_dec
 signoff-b:
-	signoff run signoff/rs_frame_dec_b.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --record --out $(SIGNOFF_OUT)/rs_frame_dec-b
+	signoff run signoff/rs_frame_dec_b.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/rs_frame_dec-b
