@@ -12,6 +12,10 @@ root=$(pwd)
 here=$root/tests/mutants
 : "${REFERENCE:?}" "${EQUIVALENCE:?}" "${JOB:?}" "${LIBERTY:?}" "${WORK:?}"
 JOB=$(realpath "$JOB")
+# The model checks run inside each proof's folder, so the folder is named
+# by its real, absolute path (build/ may be a link).
+mkdir -p "$WORK"
+WORK=$(cd "$WORK" && pwd -P)
 
 # sources of a proof, in design.json order
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
