@@ -26,7 +26,8 @@ Layout
   limits; the die is 7,243,869 um2, unchanged.
 - The layout's timing moved with these changes and with the Liberty below:
   setup +0.194 ns and hold +0.029 ns for revision A, +0.221 ns and +0.021 ns
-  for revision B (runs a_full5 and b_full3, repeated by the release run).
+  for revision B (runs a_full5 and b_full3; the release run built the same
+  files and repeated every figure).
 
 Sign-off configuration
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -62,8 +63,10 @@ Project checks
 - ``make hold-area-b`` reads revision B's hold-cell target two ways (the
   ECO's own cells, and every hold cell with revision A's included) and fails
   if either reaches 2%.
-- ``make mutant-proofs`` tries to prove surviving mutants 97, 102 and 107
-  unobservable (``runs/mutant_proofs.rst``).
+- ``make mutant-proofs`` proves surviving mutants 97, 102 and 107
+  unobservable (``runs/mutant_proofs.rst``). In the release run it could not
+  read its sources from make's relative folder; the commit after the release
+  names the folder by its absolute path, and changes nothing else.
 - ``make timing-compare`` gives the flow's worst paths to set beside
   sign-off's.
 

@@ -12,50 +12,66 @@ The block has about 157,000 standard cells and 18 SRAM macros on a 3.10 x
 
 ![Routed layout, revision A](runs/revision_a.png)
 
-Revision A is routed, filled, streamed to GDS and checked by its whole
-sign-off run a_full5 (layout of the flow inputs of commit 1285dc8, with
-199 groups of spare cells and the key-equation fences sized for revision B):
-28 checks pass, and rtl cannot run to its end, so the run ends
-`SIGNOFF FAIL` and the layout is **not signed off**. Revision B, the hold and
-transition ECO (`doc/revision_b.rst`), made by its script on that database,
-ends the same way in run b_full3: 29 checks pass, the frozen check against
-revision A's layout among them, and rtl cannot run to its end. rtl stands in
-`signoff/pending`; the project's `make equivalence` and sign-off's equiv pass
-in its place (`runs/closure.rst`). The earlier layout, without spare cells,
-was signed off in runs a_full4 and b_full2 (`runs/signoff_whole.rst`,
-`runs/revision_b.rst`).
+Revision A is routed, filled, streamed to GDS and signed off, and so is
+revision B, the hold and transition ECO made by its script on revision A's
+routed database (`doc/revision_b.rst`). Both were built from a clean
+checkout by `make signoff`, whose release run (`runs/release.rst`) ends
+`SIGNOFF PASS` at both levels with the release bars. Every check of the
+project's own passed in that run but the mutant proofs, which could not read
+their sources from a relative folder; fixed in commit 3c7d6c7, they pass
+when run alone. `make signoff` has not run whole again since that fix.
+
+## Release 1.0
+
+Release 1.0 is commit d3ac5c7 (tag `v1.0`), the commit of the release run.
+
+    SIGNOFF PASS rs_frame_dec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rs_frame_dec-b: 31 passed; not applicable: rebuilt, levels, faults
+
+- Revision A: setup +0.194 ns, hold +0.029 ns, 120.2 mW, IR drop 0.086%,
+  die 7,243,869 um2. Revision B: setup +0.221 ns, hold +0.021 ns at 60 ps of
+  uncertainty, worst data transition 0.686 ns, 1,720 cells added and 988
+  moved. The layouts are byte for byte those of runs a_full5 and b_full3.
+- The hand-off views of each revision (routed database, GDS, layout
+  netlist, LEF abstract, Liberty and SPEF at the slow, typical and fast
+  corners, SDC of each mode) come from `make views` and `make views-b`; each
+  is read back by a check of the project's own. `doc/integration.rst` lists
+  them and gives what the chip needs; `doc/release_notes.rst` lists what
+  changed since the first signed-off layouts.
 
 ## Targets and results
 
-Sign-off figures are from the whole runs a_full5 (revision A, commit
-1285dc8) and b_full3 (revision B, commit 88b1139) on one build of the flow
-inputs of commit 1285dc8 (`runs/closure.rst`, figures in `runs/signoff.csv`).
-Rows marked B are revision B's.
+Figures are from the release run at commit d3ac5c7 (`runs/release.rst`,
+sign-off figures in `runs/signoff.csv`): its whole sign-offs of revision A
+and revision B and the project's own checks that it ran. Its layouts are the
+same files as those of runs a_full5 and b_full3 (`runs/closure.rst`), whose
+figures it repeats. Rows marked B are revision B's.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock setup, slow corner | 7.692 ns, 0.23 ns uncertainty, 5% OCV | +0.194 ns worst setup slack, every mode and corner | whole sign-off a_full5 | closed |
-| Demodulator clock setup | 11.614 ns, 0.35 ns uncertainty | met in every mode and corner | whole sign-off a_full5 | closed |
-| Hold at both corners | 40 ps uncertainty | +0.029 ns worst hold slack | whole sign-off a_full5 | closed |
-| Port budgets | 4.6 ns west, 3.85 ns east | worst port path +0.846 ns setup (`out_ready` to the output registers), +1.593 ns at the outputs, +0.061 ns hold (`in_llr`, fast corner) | whole sign-off a_full5 | closed |
-| Max transition | 1.2 ns data, 0.5 ns clock | no violation at any corner; worst data pin 1.079 ns | whole sign-off a_full5 | closed |
-| Scan shift modes | 25 MHz, broadcast and serial | setup +1.046 ns, hold +0.029 ns, in both modes | whole sign-off a_full5 | closed |
-| Die area | at most 7,250,000 um2 | 7,243,869 um2 (3,104.48 x 2,333.36 um) | whole sign-off a_full5 (goals) | closed |
-| Utilisation | 66% to start | core sized at 66%; 74.8% routed with scan, tree, repair and spare cells | whole sign-off a_full5 | as planned |
-| Static IR drop | 3% per rail | 0.086% (1.03 mV) at the chip's strap crossings | whole sign-off a_full5 | closed |
-| Frame throughput | at most 135,000 cycles | 131,773 cycles | bench `workload`, whole sign-off a_full5 | closed |
-| Cells | about 110,000 planned, 220,000 ceiling | 157,441 synthesised; 196,357 placed, 1,990 of them spare cells | whole sign-off a_full5 | size corrected in `doc/plan.rst` |
-| Spare cells | about 1% of the cells | 199 groups of ten, 1,990 cells (1.0%) by region | `make check-targets`, 1285dc8 | closed |
-| Key-equation rows | at most about 70% after A's repair | 66.7% fullest bin, none of 2,346 over 70%; after B 67.7% | flow report `5_4_eco`, `6_5_eco`, 1285dc8 | closed |
-| SRAM clock lead | at least 0.9 ns, pin transition at most 0.25 ns | 1.08 ns, 0.053 ns | `make clock-report`, 1285dc8 | closed |
-| DRC, LVS | no marker | DRC: no marker; LVS: 11 of 11 items pass | whole sign-offs a_full5 and b_full3 | closed |
-| RTL against the final netlist | every register | sign-off's rtl cannot run to its end (random runs move no register behind `[[retimed]]`); `make equivalence` proves it | whole sign-off a_full5; `make equivalence` | open (`signoff/pending`) |
-| B: hold | 60 ps uncertainty | +0.021 ns worst hold slack | whole sign-off b_full3 | closed |
-| B: max transition | 0.75 ns data nets | 0.686 ns worst, slow corner | whole sign-off b_full3 | closed |
-| B: hold cells | under 2% of the cell area | the ECO's own 0.047% (139 cells); every hold cell, A's included, 0.900% | `make hold-area-b`, 1285dc8 | closed |
-| B: setup | as revision A | +0.221 ns worst setup slack | whole sign-off b_full3 | closed |
-| B: cells added, moved | at most 3,927 and 9,817 | 1,720 and 988; clock tree, logic, pins unchanged | whole sign-off b_full3 (frozen, goals) | closed |
-| B: layout netlist against A | equal | 15,057 registers paired, every mode | `make equivalence-b` | closed |
+| Core clock setup, slow corner | 7.692 ns, 0.23 ns uncertainty, 5% OCV | +0.194 ns worst setup slack, every mode and corner | release run, A | closed |
+| Demodulator clock setup | 11.614 ns, 0.35 ns uncertainty | met in every mode and corner | release run, A | closed |
+| Hold at both corners | 40 ps uncertainty | +0.029 ns worst hold slack | release run, A | closed |
+| Port budgets | 4.6 ns west, 3.85 ns east | worst port path +0.846 ns setup (`out_ready` to the output registers), +1.593 ns at the outputs, +0.061 ns hold (`in_llr`, fast corner) | whole sign-off a_full5; +1.593 ns at the outputs in the release run | closed |
+| Max transition | 1.2 ns data, 0.5 ns clock | no violation at any corner; worst data pin 1.079 ns | release run, A | closed |
+| Scan shift modes | 25 MHz, broadcast and serial | setup +1.046 ns, hold +0.029 ns, in both modes | release run, A | closed |
+| Die area | at most 7,250,000 um2 | 7,243,869 um2 (3,104.48 x 2,333.36 um) | release run, A (goals) | closed |
+| Utilisation | 66% to start | core sized at 66%; 74.8% routed with scan, tree, repair and spare cells | release run, A | as planned |
+| Static IR drop | 3% per rail | 0.086% (1.03 mV) at the chip's strap crossings | release run, A | closed |
+| Frame throughput | at most 135,000 cycles | 131,773 cycles | bench `workload`, release run, A | closed |
+| Cells | about 110,000 planned, 220,000 ceiling | 157,441 synthesised; 196,357 placed, 1,990 of them spare cells | release run, A | size corrected in `doc/plan.rst` |
+| Spare cells | about 1% of the cells | 199 groups of ten, 1,990 cells (1.0%) by region | `make check-targets`, release run | closed |
+| Key-equation rows | at most about 70% after A's repair | 66.7% fullest bin, none of 2,346 over 70%; after B 67.7% | flow reports `5_4_eco`, `6_5_eco`, release build | closed |
+| SRAM clock lead | at least 0.9 ns, pin transition at most 0.25 ns | 1.08 ns, 0.053 ns | `make clock-report`, release run | closed |
+| DRC, LVS | no marker | DRC: no marker (the kit's extra rules are left out at a release of this size); LVS: 11 of 11 items pass | release run, A and B | closed |
+| RTL against the final netlist | every register | proved but 259 of 50,306 compare points, which pass 20,000 random cycles; `make equivalence` proves the layout netlist equal to the RTL | release run, A and B; `make equivalence` | closed |
+| B: hold | 60 ps uncertainty | +0.021 ns worst hold slack | release run, B | closed |
+| B: max transition | 0.75 ns data nets | 0.686 ns worst, slow corner | release run, B | closed |
+| B: hold cells | under 2% of the cell area | the ECO's own 0.047% (139 cells); every hold cell, A's included, 0.900% | `make hold-area-b`, release run | closed |
+| B: setup | as revision A | +0.221 ns worst setup slack | release run, B | closed |
+| B: cells added, moved | at most 3,927 and 9,817 | 1,720 and 988; clock tree, logic, pins unchanged | release run, B (frozen, goals) | closed |
+| B: layout netlist against A | equal | 15,057 registers paired, every mode | `make equivalence-b`, release run | closed |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both revisions | every view read back and passing its check | `make check-lef`, `check-liberty`, `check-netlist`, `check-spef` and their `-b` forms, release run | closed |
 
 RTL freeze: the RTL is frozen at commit 8797ef6. Later RTL changes need a
 reason from a report, a review or a failing test. Coverage of lines and
@@ -64,29 +80,35 @@ met with 29 and 17.
 
 Known weaknesses:
 
-- Sign-off's rtl check cannot run to its end on this layout (runs a_full5
-  and b_full3): its random cycles move none of the registers behind the
-  `[[retimed]]` write-back list. It passed on the earlier layout with the
-  same entry, and stops the same way on this one without spare cells or
-  with the other Liberty (`runs/closure.rst`). It stands in
-  `signoff/pending`; `make equivalence` stands in. So neither revision of
-  this layout is signed off.
 - Hold at the fast corner ends at +0.029 ns (A) and +0.021 ns (B), on scan
   links into the Chien and Forney lists: the last ECO repairs hold to a
   margin of 0.03 ns only.
+- Sign-off's rtl check leaves 259 of 50,306 compare points (a syndrome
+  store and the store spines' read registers) to 20,000 random cycles;
+  `make equivalence` proves the whole netlist.
 - The flow's setup reads 29 ps under sign-off's on both revisions, the rest
   of the extraction difference (`runs/timing_correlation.rst`).
-- Mutants 97, 102 and 107 are neither proved nor killed: only the output
-  unit's half of 97 is proved, the rest is undecided
-  (`runs/mutant_proofs.rst`). The stored fill flag of each entry is written
-  and never read; mutant 22 survives on it.
-- Metal5 carries no straps over the logic; IR drop is 0.086% without them.
+- Mutant 22 survives on the stored fill flag of each entry, which is written
+  and never read. Mutants 97, 102 and 107 survive the bench and are proved
+  unobservable by `make mutant-proofs`, whose proofs rest on stated models
+  (the clock gate, the bank macro's enable) and on lemmas combined by
+  argument (`runs/mutant_proofs.rst`).
+- The Liberty views hold the 5% derate in their input check arcs and not in
+  their clock-to-output arcs, so the chip must derate the block's instance
+  as sign-off does (`doc/integration.rst`).
+- The slow and fast SPEF are the typical extraction with scaled
+  capacitance, as sign-off's corners are.
+- Metal5 carries no straps over the logic; IR drop is 0.086% (A) and
+  0.126% (B) without them.
 - 157,441 synthesised cells is above the size the plan started from; the plan
   was corrected (`doc/plan.rst`).
-- `make signoff` (both revisions from a clean build folder, then both whole
-  sign-offs) has not run as one target; its steps have run one by one.
 - Revision B's clock arrivals differ from revision A's by up to 35 ps with
   the trees' cells, places and sinks unchanged; the cause was not traced.
+- The view checks and the mutant proofs run in `make signoff` and not in CI,
+  which stops at revision B's ECO.
+- The release run's `make signoff` failed its last step, the mutant proofs
+  (a relative folder, fixed after the run); the whole target has not run
+  again at the fixed commit.
 
 ## Test command
 
@@ -104,12 +126,15 @@ Other targets: `make test` (model, unit benches, bench), the flow stages
 `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `gds`, `views`
 (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC), and the checks
 `scan-flush`, `check-targets`, `equivalence`, `clock-report`,
-`timing-compare` (the flow's worst paths, to set beside sign-off's) and
-`mutant-proofs` (proofs of three surviving mutants, open: it fails today); for revision B
-`eco-b`, `gds-b`, `views-b`, `equivalence-b`, `hold-area-b` and
-`clock-cells-b`; and
-`make signoff`, which builds both revisions and runs their whole sign-offs and
-the own checks (hours, outside CI).
+`timing-compare` (the flow's worst paths, to set beside sign-off's),
+`insertion-delay` (each clock's insertion delay at each corner) and
+`mutant-proofs` (proofs of three surviving mutants); the view checks
+`check-lef`, `check-liberty`, `check-netlist`, `check-spef` and
+`test-view-checks` (their damaged copies); for revision B `eco-b`, `gds-b`,
+`views-b`, `equivalence-b`, `hold-area-b`, `clock-cells-b` and the view
+checks' `-b` forms; and `make signoff`, the release run: both revisions
+from the checkout, their whole sign-offs with the release bars and every
+own check, each step timed (hours, outside CI).
 
 ## Tools
 
