@@ -97,7 +97,8 @@ mean). The outside driver is taken as ``sg13g2_buf_2``, the loads as 10 fF
 and ``out_ready`` drives flip-flops only. Every output is driven by an
 ``sg13g2_buf_4`` at the pin.
 
-As timed by sign-off (whole runs a_full5 and b_full3), every port path meets
+As timed by sign-off (whole runs a_full5 and b_full3; the release run judged
+the same layouts and repeated their figures), every port path meets
 its budget: the worst input path has +0.846 ns of setup slack (``out_ready``
 to the output registers), the worst output +1.593 ns, and the worst port hold
 +0.061 ns (``in_llr``, fast corner). The chip may take the block's side of
@@ -172,7 +173,7 @@ y = 71.34 um to 2,231.34 um in the block's coordinates
 The specification allows 3% static drop per rail, shared between the block
 and the chip, since their drops add. The block's own drop from those feed
 points is 0.086% (A) and 0.126% (B) of 1.2 V (whole runs a_full5 and
-b_full3, 120 mW). The block claims 0.5% of the budget, about four times its
+b_full3, 120 mW; equal in the release run). The block claims 0.5% of the budget, about four times its
 worst figure, for feed points that the chip places otherwise than assumed;
 the chip keeps its grid and package drop to the feed points within 2.5% per
 rail. With fewer TopMetal2 straps than assumed, the block's share must be
