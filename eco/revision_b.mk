@@ -73,3 +73,32 @@ clock-cells-b: $(BUILD)/5_4_eco.odb
 	mkdir -p $(REVISION_B_CHECKS)
 	DATABASE=$(BUILD)/5_4_eco.odb $(LAYOUT) tests/eco/clock_cells.tcl > $(REVISION_B_CHECKS)/clock_cells.log 2>&1; \
 	  status=$$?; grep '^clock cells' $(REVISION_B_CHECKS)/clock_cells.log || tail -5 $(REVISION_B_CHECKS)/clock_cells.log; exit $$status
+
+# Revision B's clock nets against revision A's: pins, wires, and the typical
+# corner's capacitance and coupling entries from the hand-off SPEF. It reads
+# the files as they stand, reports and does not judge (runs/clock_shift_b.rst).
+.PHONY: clock-nets-b
+clock-nets-b:
+	mkdir -p $(REVISION_B_CHECKS)
+	python3 eco/clock_nets.py $(BUILD)/5_4_eco.def $(REVISION_B_FINAL).def \
+	  $(BUILD)/views/rs_frame_dec_typ.spef $(REVISION_B)/views/rs_frame_dec_typ.spef \
+	  > $(REVISION_B_CHECKS)/clock_nets.txt
+	head -5 $(REVISION_B_CHECKS)/clock_nets.txt
+
+# Arrivals along the SRAM clock branch of both revisions at one corner
+# (STAGE_CORNER, slow by default), one session each, side by side. It
+# reports and does not judge.
+STAGE_CORNER ?= slow
+.PHONY: sram-clock-stages-b
+sram-clock-stages-b:
+	mkdir -p $(REVISION_B_CHECKS)
+	CORNER=$(STAGE_CORNER) VIEWS=$(BUILD)/views DATABASE=$(BUILD)/5_4_eco.odb \
+	  REPORT=$(REVISION_B_CHECKS)/sram_clock_stages_a_$(STAGE_CORNER).tsv \
+	  $(LAYOUT) eco/sram_clock_stages.tcl > $(REVISION_B_CHECKS)/sram_clock_stages_a.log 2>&1 || \
+	  { tail -5 $(REVISION_B_CHECKS)/sram_clock_stages_a.log; exit 1; }
+	CORNER=$(STAGE_CORNER) VIEWS=$(REVISION_B)/views DATABASE=$(REVISION_B_FINAL).odb \
+	  REPORT=$(REVISION_B_CHECKS)/sram_clock_stages_b_$(STAGE_CORNER).tsv \
+	  $(LAYOUT) eco/sram_clock_stages.tcl > $(REVISION_B_CHECKS)/sram_clock_stages_b.log 2>&1 || \
+	  { tail -5 $(REVISION_B_CHECKS)/sram_clock_stages_b.log; exit 1; }
+	python3 eco/compare_stages.py $(REVISION_B_CHECKS)/sram_clock_stages_a_$(STAGE_CORNER).tsv \
+	  $(REVISION_B_CHECKS)/sram_clock_stages_b_$(STAGE_CORNER).tsv | tee $(REVISION_B_CHECKS)/sram_clock_stages_$(STAGE_CORNER).txt
