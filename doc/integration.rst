@@ -268,8 +268,11 @@ Known weaknesses that bear on integration
   block's instance (Port timing).
 - There are no Metal5 straps over the logic; the block's IR drop is small
   without them, but the figures rest on the assumed TopMetal2 feed points.
-- Revision B's clock arrivals differ from revision A's by up to 35 ps at
-  some registers with the trees' cells, places and sinks unchanged; the
-  cause was not traced.
+- Revision B's SRAM clocks on the west stack arrive up to 35 ps later than
+  revision A's, with the trees' cells, places and sinks unchanged: the ECO's
+  new and rerouted signal wires couple to the SRAM trunk
+  (``runs/clock_shift_b.rst``). A later metal fix can move internal clock
+  arrivals in the same way; the block's insertion delays above are each
+  revision's own.
 - Sign-off's rtl check leaves 259 of 50,306 compare points to random cycles
   on both revisions; every other point is proved.

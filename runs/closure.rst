@@ -265,7 +265,9 @@ Revision B (``revision_b/6_5_eco``)::
 
 Revision B's trees are revision A's: sign-off's frozen check finds no
 change in their cells, places or sinks. The arrivals differ by up to 35 ps
-(the latest SRAM clock at the slow corner); the cause was not traced.
+(the latest SRAM clock at the slow corner); the cause was not traced here.
+``runs/clock_shift_b.rst`` traces it later to the ECO's wires beside the
+SRAM trunk.
 
 rtl without the spare flip-flops
 --------------------------------

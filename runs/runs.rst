@@ -34,8 +34,9 @@ rtl alone, four variants           113502b   sign-off rtl    --       --      --
 rtl without [[retimed]], A and B   bf9ae16   sign-off rtl    --       --      --      --        --           ``closure.rst``
 release run, A: PASS               d3ac5c7   sign-off        +0.194   0       +0.029  --        --           ``release.rst``
 release run, B: PASS               d3ac5c7   sign-off        +0.221   0       +0.021  --        --           ``release.rst``
+B's clock shift traced             c587ca3   reports         --       --      --      --        --           ``clock_shift_b.rst``
 =================================  ========  ==============  =======  ======  ======  ========  ===========  ==========================
 
 Records: ``trial_synthesis.rst``, ``placement_first.rst``, ``layout_checks.rst``, ``route_first.rst``,
 ``signoff_first.rst``, ``signoff_whole.rst``, ``revision_b.rst``, ``timing_correlation.rst``,
-``mutant_proofs.rst``, ``closure.rst``, ``release.rst``.
+``mutant_proofs.rst``, ``closure.rst``, ``release.rst``, ``clock_shift_b.rst``.
