@@ -3,7 +3,8 @@ Surviving mutants 97, 102 and 107: proofs
 
 Sign-off's mutants check (runs a_full4 and a_full5) leaves four survivors on
 the bench. Mutant 22 (the stored fill flag of each entry, which nothing
-reads) stays listed with that reason. Mutants 97, 102 and 107 change nothing
+reads) is proved unobservable below, under two stated assumptions (section
+Mutant 22). Mutants 97, 102 and 107 change nothing
 at the ports: each is now proved unobservable at a boundary that holds the
 real modules wired as ``rs_frame_dec`` wires them, with every lemma that a
 proof assumes proved on its own. ``make mutant-proofs`` runs every proof and
@@ -77,6 +78,80 @@ What the proofs assume, stated in their files too:
   halves of 97 into one statement, is argued in ``prove.sh``'s comments and
   not checked as one formula. That each harness wires the modules as
   ``rs_frame_dec.sv`` does (E = 2, functional mode) was checked by reading.
+
+Mutant 22
+---------
+
+Mutant 22 holds bit 46 of one bank's read register at 0
+(``u_frame_store.g_stack[0].g_bank[6].u_bank_if.read_data[46]``, as read
+from the sign-off's mutated netlist of the release run): the fill flag of
+lane 2, which the input control writes for each filled entry and no unit
+reads. It was listed with that reason until ``make mutant-proofs`` took it
+in three steps, each over every fill flag of every bank (bits 14, 30, 46
+and 62) taken as free in each cycle, which holds the mutant and any other
+change of those bits:
+
+====================  ===================================================  ==========================
+Proof                 Boundary                                             Result (wall time)
+====================  ===================================================  ==========================
+22_store              two ``frame_store``\ s, the second's fill flags      proved, exit 0, 74 s
+                      free (``22.patch``), the bank macros' read data
+                      shared: same valids, macro pins and stream data
+                      outside the flags always, same recheck and output
+                      data whenever their valids are high
+22_store_stream       the same with the stream data's flags compared       fails, exit 1 (required)
+22_store_no_assume    the same without the one-read assumption (below)     fails, exit 1 (required)
+22_recheck            ``recheck`` against ``recheck_view``, which gives    equivalent, exit 0, 1 s
+                      it the results only while ``recheck_valid`` is high
+22_recheck_fill       the view with the fill flags masked instead          not equivalent, exit 1
+                                                                           (required)
+22_out                ``out_unit`` against ``out_store_view``, the store   equivalent, exit 0, 1 s
+                      data only while ``store_valid`` is high
+22_out_fill           the view with the fill flags masked instead          not equivalent, exit 1
+                                                                           (required)
+22 (structural)       ``rs_frame_dec``: the output cone of the stream      no output bit (68 bits in
+                      data's four fill flags (``tests/mutants/cone.py``)   the cone), exit 0, 23 s
+22_no_lanes           the same without the macros' data lanes              39 output bits, exit 1
+                                                                           (required)
+22_reliability        the cone of the stream data's bit 40                 39 output bits, exit 1
+                                                                           (required)
+22_macro              the cone of the frame store's write data bit 0       39 output bits, exit 1
+                                                                           (required)
+22_macro_cut          the same with the bank macros passing nothing        no output bit, exit 0
+====================  ===================================================  ==========================
+
+Together: by 22_store, the frame store with the flags free differs from the
+real one only in the stream data's flags, in the recheck data while
+``recheck_valid`` is low and in the output data while ``out_valid`` is low;
+``rs_frame_dec.sv`` takes ``recheck_west`` and ``recheck_east`` into the
+recheck only, with the frame store's ``recheck_valid``, and the output data
+into the output unit only, as ``store_data`` with ``store_valid``; by
+22_recheck and 22_out, those units read the data in no other cycle; by 22,
+the stream data's flags reach no output. The structural cone is Yosys's
+lowering of the RTL's reference (``write_json``, in which joined wires share
+their bits) searched forward through every cell; the SRAM macros and clock
+gates pass every input to every output, except each macro's data lanes.
+
+What this proof assumes:
+
+- The macros' data lanes: bit k of a macro's read data depends on bit k of
+  its written data and write mask (functional or BIST) and on the shared
+  address, enables and clock, as in the kit's behavioural model
+  (``RM_IHPSG13_1P_core_behavioral_bm_bist.v``, its write and read
+  statements). Without the lanes the flags reach outputs through the column
+  buffers, which store whole stream words (22_no_lanes).
+- The frame store's assertion ``a_one_read_port``: stream, recheck and
+  output reads never meet in a cycle. The benches check it in every run;
+  no proof covers it. Without it the store proof fails (22_store_no_assume).
+- As for 97, the bank macros' read data is one free value shared by both
+  frame stores.
+- The three steps are joined by the argument above, and the wiring of the
+  top was checked by reading ``rs_frame_dec.sv``.
+
+``make mutant-proofs`` with these cases ran whole at the commit that adds
+them, beside the release run's sign-off of revision B: every proof passed
+and every case that must fail failed ("mutant proofs: 0 failed", exit 0,
+13 min 34 s); the times in the table are that run's.
 
 First attempt (commit 6ad20c9)
 ------------------------------

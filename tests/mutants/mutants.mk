@@ -1,4 +1,4 @@
-# Proofs that mutants 97, 102 and 107 of the sign-off change nothing at the
+# Proofs that mutants 22, 97, 102 and 107 of the sign-off change nothing at the
 # ports of their proof boundary, with the lemmas they take and the cases that
 # must fail. MUTANT_PROOF_NAMES picks some of them (the names that prove.sh
 # prints); empty runs all. FORMAL_BUDGET is the time of each model check.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Proves that mutants 97, 102 and 107 change nothing at the ports of their
+# Proves that mutants 22, 97, 102 and 107 change nothing at the ports of their
 # proof boundary, and that the check fails on an observable change.
 #
 # Environment: REFERENCE (command with @TOP@, @OUT@ and @FILES@), EQUIVALENCE
@@ -125,18 +125,23 @@ formal() {
     patch -s -p2 -d "$dir/mutant" < "$here/$patch"
   fi
 
-  # the bank macros' pin views and shared read data, for the frame store pair
-  local connect="" stack bank index low high path
-  if [[ $script == 97_store ]]; then
+  # the bank macros' pin views and shared read data, for the frame store pairs
+  local connect="" stack bank index low high path first="" second=""
+  case $script in
+    97_store) first="pins_raw u_raw"; second="pins_masked u_masked.u_frame_store" ;;
+    22_store) first="pins_golden u_golden"; second="pins_mutant u_mutant" ;;
+  esac
+  if [[ -n $first ]]; then
+    set -- $first $second
     for stack in 0 1; do
       for bank in 0 1 2 3 4 5 6 7; do
         index=$((8 * stack + bank))
         low=$((228 * index))
         high=$((low + 227))
         path="g_stack[$stack].g_bank[$bank].u_bank_if.u_ram.u_macro"
-        connect+="connect -set pins_raw[$high:$low] \\u_raw.$path.proof_pins"$'\n'
-        connect+="connect -set pins_masked[$high:$low] \\u_masked.u_frame_store.$path.proof_pins"$'\n'
-        connect+="connect -set \\u_masked.u_frame_store.$path.proof_data \\u_raw.$path.proof_data"$'\n'
+        connect+="connect -set $1[$high:$low] \\$2.$path.proof_pins"$'\n'
+        connect+="connect -set $3[$high:$low] \\$4.$path.proof_pins"$'\n'
+        connect+="connect -set \\$4.$path.proof_data \\$2.$path.proof_data"$'\n'
       done
     done
   fi
@@ -195,6 +200,59 @@ END
   return 1
 }
 
+# Output cone of register bits in the whole design (tests/mutants/cone.py).
+# The design is the RTL's reference of rs_frame_dec, lowered by Yosys to
+# one-bit cells and written as JSON, in which joined wires share their bits;
+# the SRAM macros and clock gates are boxes whose every input reaches every
+# output but for the lanes that OPTIONS name, so the cone holds every path
+# that a bit can take in that model. BITS are the
+# start bits as NAME[BIT]; OPTIONS are cone.py's --cut and --lane options. EXPECT is pass
+# (no output port bit in the cone, exit 0) or fail (some, exit 1); a start
+# that names no bit, a cell without port directions, or a Yosys error is
+# exit 2, no answer.
+# cone NAME EXPECT BITS OPTIONS
+cone() {
+  local name=$1 expect=$2 bits=$3 options=$4
+  if [[ -n $only && $only != *" $name "* ]]; then
+    echo "mutant proof $name: not run (not named on the command line)"
+    return 0
+  fi
+  local dir=$WORK/$name
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp -r "$root/rtl" "$dir/rtl"
+  reference "$dir" rs_frame_dec design.v $rtl_files || { echo "mutant proof $name: exit 2, no reference"; return 1; }
+  {
+    for library in $LIBERTY; do
+      echo "read_liberty -lib $library"
+    done
+    echo "read_verilog -sv -icells design.v"
+    echo "hierarchy -top rs_frame_dec"
+    echo "proc"
+    echo "memory_map"
+    echo "techmap"
+    echo "write_json design.json"
+  } > "$dir/cone.ys"
+  local start status
+  start=$(date +%s)
+  if ! (cd "$dir" && yosys -q -l cone.log -s cone.ys > /dev/null 2>&1); then
+    tail -n 20 "$dir/cone.log"
+    status=2
+  else
+    set +e
+    python3 "$here/cone.py" "$dir/design.json" rs_frame_dec $options $bits > "$dir/cone.txt" 2>&1
+    status=$?
+    set -e
+    rm -f "$dir/design.json"
+  fi
+  echo "mutant proof $name: exit $status, $(( $(date +%s) - start )) s: $(tail -n 1 "$dir/cone.txt" 2> /dev/null) (structural)"
+  if [[ $expect == pass && $status -eq 0 ]] || [[ $expect == fail && $status -eq 1 ]]; then
+    return 0
+  fi
+  echo "mutant proof $name: expected $expect"
+  return 1
+}
+
 # proofs named on the command line, or all
 only=""
 if [[ $# -gt 0 ]]; then
@@ -237,6 +295,48 @@ formal 107_parity 107_parity none on pass "" || failures=$((failures + 1))
 formal 107_parity_wrong 107_parity none on fail "-DWRONG" || failures=$((failures + 1))
 formal 107 107 107.patch off pass "" || failures=$((failures + 1))
 formal 107_no_lemma 107 107.patch off fail "-DNO_LEMMA" || failures=$((failures + 1))
+
+# 22: one bank's read register keeps bit 46, the fill flag of lane 2, at 0.
+# The proof takes every fill flag (bits 14, 30, 46 and 62) of every bank's
+# read register as free, in three steps joined by the top's wiring:
+# - 22_store: the frame store with those flags free gives the same valids,
+#   macro pins and stream data outside the flags, and the same recheck and
+#   output data whenever their valids are high (model check; 22_store_stream
+#   must fail when the stream data's flags are compared too). It assumes the
+#   frame store's assertion a_one_read_port (one kind of read a cycle), which
+#   the benches check in every run and no proof covers; without it
+#   (22_store_no_assume) it must fail;
+# - 22_recheck, 22_out: the recheck and the output unit read those data only
+#   while their valids (the frame store's) are high: each equals its view
+#   with the data masked by the valid (equivalence; with the fill flags
+#   masked instead, each must fail);
+# - 22: the stream data's fill flags reach no output of rs_frame_dec
+#   (structural, with the macros' data lanes as the kit's behavioural model
+#   has them: bit k of the read data depends on bit k of the written data and
+#   write mask and on the shared address, enables and clock). Without the
+#   lanes it must fail, through the column buffers, which store whole words,
+#   and the reliability bit 40 of the stream data must reach an output. The
+#   frame store's write data reaches outputs only through the bank macros:
+#   its cone must hold outputs with them and none with them cut.
+formal 22_store 22_store 22.patch off pass "" || failures=$((failures + 1))
+formal 22_store_stream 22_store 22.patch off fail "-DSTREAM_ALL" || failures=$((failures + 1))
+formal 22_store_no_assume 22_store 22.patch off fail "-DNO_ASSUME" || failures=$((failures + 1))
+run 22_recheck none recheck recheck_view pass rs_pkg recheck recheck_view || failures=$((failures + 1))
+run 22_recheck_fill 22_recheck_fill.patch recheck recheck_view fail rs_pkg recheck recheck_view || failures=$((failures + 1))
+run 22_out none out_unit out_store_view pass rs_pkg out_unit out_store_view || failures=$((failures + 1))
+run 22_out_fill 22_out_fill.patch out_unit out_store_view fail rs_pkg out_unit out_store_view || failures=$((failures + 1))
+fill_bits="stream_data[14] stream_data[30] stream_data[46] stream_data[62]"
+lanes=""
+for macro in RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist; do
+  for port in A_DIN A_BM A_BIST_DIN A_BIST_BM; do
+    lanes+="--lane $macro:$port:A_DOUT "
+  done
+done
+cone 22 pass "$fill_bits" "$lanes" || failures=$((failures + 1))
+cone 22_no_lanes fail "$fill_bits" "" || failures=$((failures + 1))
+cone 22_reliability fail "stream_data[40]" "$lanes" || failures=$((failures + 1))
+cone 22_macro fail "u_frame_store.write_data[0]" "$lanes" || failures=$((failures + 1))
+cone 22_macro_cut pass "u_frame_store.write_data[0]" "$lanes --cut RM_IHPSG13_1P_512x64_c2_bm_bist" || failures=$((failures + 1))
 
 # the same boundary with a change that reaches its ports
 run observable observable.patch out_unit_view out_unit_view fail rs_pkg out_unit out_unit_view || failures=$((failures + 1))
