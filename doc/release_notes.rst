@@ -59,7 +59,8 @@ Project checks
 
 - ``make signoff`` times every step and runs the view checks, the insertion
   delay report, the flow's timing comparison and the mutant proofs after
-  the two whole sign-offs, which now run with ``--release`` and ``--record``.
+  the two whole sign-offs, which now run with ``--release`` (which compares
+  every figure with ``runs/signoff.csv`` and writes no record).
 - ``make hold-area-b`` reads revision B's hold-cell target two ways (the
   ECO's own cells, and every hold cell with revision A's included) and fails
   if either reaches 2%.

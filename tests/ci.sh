@@ -50,6 +50,16 @@ step revision_b make eco-b
 step revision_b_equivalence make equivalence-b
 step revision_b_hold_area make hold-area-b
 
+# hand-off views of both revisions, each read back by its check, and the
+# checks' damaged copies, which must fail
+step views make views views-b
+step view_checks make check-lef check-lef-b check-liberty check-liberty-b \
+  check-netlist check-netlist-b check-spef check-spef-b
+step view_check_tests make test-view-checks
+
+# proofs of the four mutants that the bench cannot see
+step mutant_proofs make mutant-proofs
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"

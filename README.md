@@ -88,11 +88,11 @@ Known weaknesses:
   `make equivalence` proves the whole netlist.
 - The flow's setup reads 29 ps under sign-off's on both revisions, the rest
   of the extraction difference (`runs/timing_correlation.rst`).
-- Mutant 22 survives on the stored fill flag of each entry, which is written
-  and never read. Mutants 97, 102 and 107 survive the bench and are proved
+- Mutants 22, 97, 102 and 107 survive the bench and are proved
   unobservable by `make mutant-proofs`, whose proofs rest on stated models
-  (the clock gate, the bank macro's enable) and on lemmas combined by
-  argument (`runs/mutant_proofs.rst`).
+  (the clock gate, the bank macro's enable and data lanes), on lemmas
+  combined by argument, and for 22 on the frame store's one-read assertion,
+  which the benches check and no proof covers (`runs/mutant_proofs.rst`).
 - The Liberty views hold the 5% derate in their input check arcs and not in
   their clock-to-output arcs, so the chip must derate the block's instance
   as sign-off does (`doc/integration.rst`).
@@ -102,10 +102,11 @@ Known weaknesses:
   0.126% (B) without them.
 - 157,441 synthesised cells is above the size the plan started from; the plan
   was corrected (`doc/plan.rst`).
-- Revision B's clock arrivals differ from revision A's by up to 35 ps with
-  the trees' cells, places and sinks unchanged; the cause was not traced.
-- The view checks and the mutant proofs run in `make signoff` and not in CI,
-  which stops at revision B's ECO.
+- Revision B's SRAM clocks on the west stack arrive up to 35 ps later than
+  revision A's with the trees unchanged: the ECO's new and rerouted signal
+  wires couple to the SRAM trunk (`runs/clock_shift_b.rst`). The ECO keeps
+  no spacing rule along the clock trunks, so a later metal fix can move
+  them again.
 - The release run's `make signoff` failed its last step, the mutant proofs
   (a relative folder, fixed after the run); the whole target has not run
   again at the fixed commit.
@@ -120,7 +121,10 @@ coverage, mutants), the layout flow through detailed routing and its ECO, the ea
 constraint checks on the placed layout, the floorplan and scan target check,
 the equivalence check of the last netlist against the RTL, and revision B's
 ECO with the test of its clock-cell guard, its equivalence check against
-revision A and its hold-area check. `.ci/run` installs what these use and calls it.
+revision A and its hold-area check; then the hand-off views of both
+revisions with their read-back checks and the checks' damaged copies, and
+the proofs of the four mutants that the bench cannot see. `.ci/run`
+installs what these use and calls it.
 
 Other targets: `make test` (model, unit benches, bench), the flow stages
 `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `gds`, `views`
@@ -128,11 +132,12 @@ Other targets: `make test` (model, unit benches, bench), the flow stages
 `scan-flush`, `check-targets`, `equivalence`, `clock-report`,
 `timing-compare` (the flow's worst paths, to set beside sign-off's),
 `insertion-delay` (each clock's insertion delay at each corner) and
-`mutant-proofs` (proofs of three surviving mutants); the view checks
+`mutant-proofs` (proofs of four surviving mutants); the view checks
 `check-lef`, `check-liberty`, `check-netlist`, `check-spef` and
 `test-view-checks` (their damaged copies); for revision B `eco-b`, `gds-b`,
-`views-b`, `equivalence-b`, `hold-area-b`, `clock-cells-b` and the view
-checks' `-b` forms; and `make signoff`, the release run: both revisions
+`views-b`, `equivalence-b`, `hold-area-b`, `clock-cells-b`, the view
+checks' `-b` forms, and the reports `clock-nets-b` and
+`sram-clock-stages-b` (B's clock nets and SRAM clock arrivals against A's); and `make signoff`, the release run: both revisions
 from the checkout, their whole sign-offs with the release bars and every
 own check, each step timed (hours, outside CI).
 
