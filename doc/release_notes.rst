@@ -64,10 +64,12 @@ Project checks
 - ``make hold-area-b`` reads revision B's hold-cell target two ways (the
   ECO's own cells, and every hold cell with revision A's included) and fails
   if either reaches 2%.
-- ``make mutant-proofs`` proves surviving mutants 97, 102 and 107
-  unobservable (``runs/mutant_proofs.rst``). In the release run it could not
-  read its sources from make's relative folder; the commit after the release
-  names the folder by its absolute path, and changes nothing else.
+- ``make mutant-proofs`` proves surviving mutants 22, 97, 102 and 107
+  unobservable (``runs/mutant_proofs.rst``); CI runs it, with the hand-off
+  views and their checks.
+- ``make clock-nets-b`` and ``make sram-clock-stages-b`` trace revision B's
+  SRAM clock shift to the ECO's wires beside the west trunk
+  (``runs/clock_shift_b.rst``).
 - ``make timing-compare`` gives the flow's worst paths to set beside
   sign-off's.
 

@@ -6,9 +6,9 @@ folder, to GDS and every hand-off view, runs the whole sign-off of each with
 the release bars (``--release``: nothing may be open, every figure within 2%
 of ``runs/signoff.csv``), and then every check of the project's own.
 
-Commit d3ac5c7, cloned into a new folder beside the working copy, with
+Commit 2c15f9c, cloned into a new folder beside the working copy, with
 ``build`` a new link to an empty folder under ``/var/cache`` and an empty
-``HOME``; the machine had no other job::
+``HOME``; no other job ran beside it (only reads of its reports)::
 
     git clone MAIN RELEASE && cd RELEASE
     mkdir -p /var/cache/rsd/release_build && ln -s /var/cache/rsd/release_build build
@@ -17,14 +17,8 @@ Commit d3ac5c7, cloned into a new folder beside the working copy, with
 ``make signoff`` (``tests/tests.mk``) runs each step through
 ``tools/timed_step.sh``, which writes the step's wall time and the peak
 resident memory of its largest process to ``build/signoff/release/steps.tsv``;
-``runs/release_steps.tsv`` is that file as the run wrote it.
-
-A first run at commit 69e4e06 stopped at both sign-off steps at once:
-``SIGNOFF ERROR: CI and releases compare figures with the record; write it in
-a run of your own``. The target had passed ``--record`` with ``--release``;
-commit d3ac5c7 drops ``--record``, and the run below is the second, from a new
-clone. The first run's steps before the sign-offs, and its scan flush, target
-check, clock report and equivalence check, had passed.
+``runs/release_steps.tsv`` is that file as the run wrote it. Earlier
+attempts are listed at the end.
 
 Verdicts
 --------
@@ -38,9 +32,9 @@ Notes that both runs print: the kit's extra DRC rules are not run (a release
 of over 10,000 cells leaves them out) and density is not checked; the SRAM
 macros are black boxes to DRC and LVS; the slow and fast parasitics are the
 typical extraction's capacitance times 1.12 and 0.88; rtl leaves 259 of
-50,306 compare points to 20,000 random cycles; mutant 22 survives on the
-unread fill flag, and 97, 102 and 107 survive the bench (``make
-mutant-proofs`` proves them unobservable, below).
+50,306 compare points to 20,000 random cycles; mutants 22, 97, 102 and 107
+survive the bench (``make mutant-proofs``, a step of this run, proves them
+unobservable; ``runs/mutant_proofs.rst``).
 
 Steps
 -----
@@ -48,56 +42,45 @@ Steps
 ======================  ====  ===========  ===========  ====================
 Step                    Exit  Wall time    Peak memory  Started (UTC)
 ======================  ====  ===========  ===========  ====================
-``test``                0     10 min 32 s  0.8 GB       2026-12-23 04:03:32
-``eco``                 0     6 min 58 s   6.3 GB       2026-12-23 04:14:04
-``gds``                 0     25 s         0.7 GB       2026-12-23 04:21:02
-``eco-b``               0     5 min 20 s   6.9 GB       2026-12-23 04:21:26
-``gds-b``               0     28 s         0.7 GB       2026-12-23 04:26:46
-``views``               0     36 s         4.5 GB       2026-12-23 04:27:15
-``views-b``             0     42 s         4.5 GB       2026-12-23 04:27:50
-``signoff-a``           0     49 min 58 s  23.9 GB      2026-12-23 04:28:32
-``signoff-b``           0     69 min 47 s  27.2 GB      2026-12-23 05:18:30
-``scan-flush``          0     6 min 40 s   2.6 GB       2026-12-23 06:28:18
-``check-targets``       0     1 s          0.2 GB       2026-12-23 06:34:57
-``clock-report``        0     38 s         4.6 GB       2026-12-23 06:34:58
-``equivalence``         0     59 s         3.0 GB       2026-12-23 06:35:37
-``equivalence-b``       0     12 s         0.9 GB       2026-12-23 06:36:36
-``hold-area-b``         0     6 s          0.2 GB       2026-12-23 06:36:48
-``clock-cells-b``       0     3 s          0.9 GB       2026-12-23 06:36:54
-``check-lef``           0     7 s          0.0 GB       2026-12-23 06:36:57
-``check-lef-b``         0     7 s          0.0 GB       2026-12-23 06:37:04
-``check-spef``          0     38 s         0.4 GB       2026-12-23 06:37:11
-``check-spef-b``        0     47 s         0.4 GB       2026-12-23 06:37:49
-``check-liberty``       0     10 s         1.0 GB       2026-12-23 06:38:36
-``check-liberty-b``     0     9 s          1.0 GB       2026-12-23 06:38:46
-``check-netlist``       0     28 s         0.7 GB       2026-12-23 06:38:55
-``check-netlist-b``     0     27 s         0.7 GB       2026-12-23 06:39:22
-``test-view-checks``    0     3 min 37 s   1.0 GB       2026-12-23 06:39:50
-``insertion-delay``     0     23 s         1.2 GB       2026-12-23 06:43:26
-``timing-compare``      0     46 s         8.5 GB       2026-12-23 06:43:49
-``mutant-proofs``       2     6 s          0.2 GB       2026-12-23 06:44:35
+``test``                0     8 min 23 s   0.8 GB       2026-12-23 09:45:55
+``eco``                 0     5 min 31 s   6.3 GB       2026-12-23 09:54:18
+``gds``                 0     20 s         0.7 GB       2026-12-23 09:59:49
+``eco-b``               0     3 min 59 s   6.9 GB       2026-12-23 10:00:09
+``gds-b``               0     22 s         0.7 GB       2026-12-23 10:04:08
+``views``               0     32 s         4.5 GB       2026-12-23 10:04:31
+``views-b``             0     34 s         4.5 GB       2026-12-23 10:05:02
+``signoff-a``           0     46 min 56 s  23.7 GB      2026-12-23 10:05:37
+``signoff-b``           0     46 min 36 s  27.0 GB      2026-12-23 10:52:33
+``scan-flush``          0     4 min 34 s   2.6 GB       2026-12-23 11:39:09
+``check-targets``       0     1 s          0.2 GB       2026-12-23 11:43:43
+``clock-report``        0     32 s         4.6 GB       2026-12-23 11:43:43
+``equivalence``         0     47 s         3.1 GB       2026-12-23 11:44:15
+``equivalence-b``       0     9 s          0.9 GB       2026-12-23 11:45:02
+``hold-area-b``         0     5 s          0.2 GB       2026-12-23 11:45:11
+``clock-cells-b``       0     3 s          0.9 GB       2026-12-23 11:45:16
+``check-lef``           0     6 s          0.0 GB       2026-12-23 11:45:18
+``check-lef-b``         0     6 s          0.0 GB       2026-12-23 11:45:24
+``check-spef``          0     32 s         0.4 GB       2026-12-23 11:45:30
+``check-spef-b``        0     32 s         0.4 GB       2026-12-23 11:46:02
+``check-liberty``       0     6 s          1.0 GB       2026-12-23 11:46:33
+``check-liberty-b``     0     6 s          1.0 GB       2026-12-23 11:46:39
+``check-netlist``       0     19 s         0.7 GB       2026-12-23 11:46:45
+``check-netlist-b``     0     20 s         0.7 GB       2026-12-23 11:47:04
+``test-view-checks``    0     3 min 6 s    1.0 GB       2026-12-23 11:47:24
+``insertion-delay``     0     20 s         1.2 GB       2026-12-23 11:50:30
+``timing-compare``      0     32 s         8.5 GB       2026-12-23 11:50:50
+``mutant-proofs``       0     12 min 32 s  10.6 GB      2026-12-23 11:51:22
 ======================  ====  ===========  ===========  ====================
 
-The steps took 2 h 41 min in all. Peak memory is that of the step's largest
-process (GNU time), not the sum of its processes.
+The steps took 2 h 17 min in all, and every one ended with exit 0;
+``make signoff`` ended with exit 0. Peak memory is that of the step's
+largest process (GNU time), not the sum of its processes.
 
-``make signoff`` ended with exit 2: every step passed but the last,
-``mutant-proofs``. There 14 of its 16 proofs stopped with "the design was
-not read": ``prove.sh`` passed the folder ``build/checks/mutants`` as a
-relative path, and the model checks run from inside each proof's own
-folder, so Yosys looked for the copied sources under the wrong folder. The
-proofs had passed before only with an absolute folder. The fix (commit
-3c7d6c7) makes the folder absolute and real in ``prove.sh``; it changes
-no input of the layouts, views or sign-off. ``make mutant-proofs`` then ran
-alone in the working copy at commit 3c7d6c7, on the same RTL, beside a CI
-run: every proof passed and every negative case failed as required
-("mutant proofs: 0 failed", exit 0, 14 min 3 s). The whole
-``make signoff`` has not run again at the fixed commit.
-
-The layouts are the same files as those of runs a_full5 and b_full3: the
-release build's ``5_4_eco.def`` and ``revision_b/6_5_eco.def`` have the same
-SHA-256 sums as the DEFs those runs judged, so the flow repeats exactly at
-its fixed thread counts.
+The layouts are the same files as those of runs a_full5 and b_full3 and of
+the earlier release attempts: the release build's ``5_4_eco.def`` and
+``revision_b/6_5_eco.def`` have the SHA-256 sums ``95dad433...`` and
+``3a936d49...``, as the DEFs those runs judged, so the flow repeats exactly
+at its fixed thread counts.
 
 Figures
 -------
@@ -138,13 +121,34 @@ The README's targets table
 
 Every row of the README's targets table was compared with this run. The
 sign-off rows (setup, hold, transition, scan modes, die area, utilisation,
-IR drop, frame cycles, cells, DRC and LVS, revision B's hold, transition,
-setup and cell counts) equal the figures of runs a_full5 and b_full3 that the
-table gave before, since the layouts are the same files; their Run column
-now names this run. The rows from the project's own checks (spare cells,
-SRAM clock lead, hold-cell area, layout netlist against revision A) read
-the same in this run's logs (Steps above). Two rows changed: rtl, open
-before with the ``[[retimed]]`` entry, now passes at both levels; and the
-hand-off views, new in this table, pass their checks. The port-budget row
-keeps the figures of a_full5 for the input paths and the port hold (this
-run's output figure is the same, +1.593 ns).
+IR drop, frame cycles, cells, DRC and LVS, rtl, revision B's hold,
+transition, setup and cell counts) equal the figures of the earlier release
+attempt at d3ac5c7 and of runs a_full5 and b_full3, since the layouts are
+the same files; their Run column names this run. The rows from the
+project's own checks (spare cells, SRAM clock lead, hold-cell area, layout
+netlist against revision A, hand-off views) read the same in this run's
+logs. The port-budget row keeps the figures of a_full5 for the input paths
+and the port hold (this run's output figure is the same, +1.593 ns).
+
+Earlier attempts
+----------------
+
+- Commit 69e4e06: both sign-off steps stopped at once with "SIGNOFF ERROR:
+  CI and releases compare figures with the record; write it in a run of your
+  own", since the target passed ``--record`` with ``--release``. Commit
+  d3ac5c7 dropped ``--record``.
+- Commit d3ac5c7 (2 h 41 min, the machine to itself): both sign-offs passed
+  with the verdicts above (A 30 passed, 50 min, 23.9 GB; B 31 passed,
+  70 min, 27.2 GB), and every step but the last: ``mutant-proofs`` stopped
+  at once, since ``prove.sh`` took make's relative folder and its model
+  checks run from inside each proof's folder (14 of 16 proofs could not read
+  their sources). Commit 3c7d6c7 names the folder by its real, absolute path.
+- Commit 17a7be0: the machine was not left to the run. Reports of revision
+  B's clock nets and the first runs of mutant 22's proofs
+  (``runs/clock_shift_b.rst``, ``runs/mutant_proofs.rst``) ran beside it,
+  and during the sign-off of revision B the kernel's out-of-memory handler
+  killed the sign-off process (26.8 GB resident), 1,312 s into the step,
+  after its ``macros`` group had passed. Sign-off of revision A had passed
+  (30 passed, 2,714 s), and every other step reached before it was stopped
+  passed. The run was stopped and started again, as the run above, from a
+  new clone of the next commit, with nothing beside it.

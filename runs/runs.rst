@@ -32,9 +32,11 @@ whole sign-off a_full5, rtl open   1285dc8   sign-off        +0.194   0       +0
 B sign-off b_full3, rtl open       88b1139   sign-off        +0.221   0       +0.021  --        --           ``closure.rst``
 rtl alone, four variants           113502b   sign-off rtl    --       --      --      --        --           ``closure.rst``
 rtl without [[retimed]], A and B   bf9ae16   sign-off rtl    --       --      --      --        --           ``closure.rst``
-release run, A: PASS               d3ac5c7   sign-off        +0.194   0       +0.029  --        --           ``release.rst``
-release run, B: PASS               d3ac5c7   sign-off        +0.221   0       +0.021  --        --           ``release.rst``
+release attempt, A: PASS           d3ac5c7   sign-off        +0.194   0       +0.029  --        --           ``release.rst``
+release attempt, B: PASS           d3ac5c7   sign-off        +0.221   0       +0.021  --        --           ``release.rst``
 B's clock shift traced             c587ca3   reports         --       --      --      --        --           ``clock_shift_b.rst``
+release run 1.0, A: PASS           2c15f9c   sign-off        +0.194   0       +0.029  --        --           ``release.rst``
+release run 1.0, B: PASS           2c15f9c   sign-off        +0.221   0       +0.021  --        --           ``release.rst``
 =================================  ========  ==============  =======  ======  ======  ========  ===========  ==========================
 
 Records: ``trial_synthesis.rst``, ``placement_first.rst``, ``layout_checks.rst``, ``route_first.rst``,

@@ -16,14 +16,13 @@ Revision A is routed, filled, streamed to GDS and signed off, and so is
 revision B, the hold and transition ECO made by its script on revision A's
 routed database (`doc/revision_b.rst`). Both were built from a clean
 checkout by `make signoff`, whose release run (`runs/release.rst`) ends
-`SIGNOFF PASS` at both levels with the release bars. Every check of the
-project's own passed in that run but the mutant proofs, which could not read
-their sources from a relative folder; fixed in commit 3c7d6c7, they pass
-when run alone. `make signoff` has not run whole again since that fix.
+`SIGNOFF PASS` at both levels with the release bars, and every check of
+the project's own passed in that run.
 
 ## Release 1.0
 
-Release 1.0 is commit d3ac5c7 (tag `v1.0`), the commit of the release run.
+Release 1.0 is commit 2c15f9c (tag `v1.0`), the commit of the release run;
+`make signoff` ran every step and passed (2 h 17 min).
 
     SIGNOFF PASS rs_frame_dec: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS rs_frame_dec-b: 31 passed; not applicable: rebuilt, levels, faults
@@ -41,7 +40,7 @@ Release 1.0 is commit d3ac5c7 (tag `v1.0`), the commit of the release run.
 
 ## Targets and results
 
-Figures are from the release run at commit d3ac5c7 (`runs/release.rst`,
+Figures are from the release run at commit 2c15f9c (`runs/release.rst`,
 sign-off figures in `runs/signoff.csv`): its whole sign-offs of revision A
 and revision B and the project's own checks that it ran. Its layouts are the
 same files as those of runs a_full5 and b_full3 (`runs/closure.rst`), whose
@@ -107,9 +106,6 @@ Known weaknesses:
   wires couple to the SRAM trunk (`runs/clock_shift_b.rst`). The ECO keeps
   no spacing rule along the clock trunks, so a later metal fix can move
   them again.
-- The release run's `make signoff` failed its last step, the mutant proofs
-  (a relative folder, fixed after the run); the whole target has not run
-  again at the fixed commit.
 
 ## Test command
 
