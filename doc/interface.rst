@@ -126,3 +126,42 @@ With ``test_mode`` high, the clock gates are enabled by ``scan_en``, each
 domain's reset comes straight from its pin, and SRAM read data is held at 0.
 Both clock pins must carry one tester clock, in phase. The scan protocol is in
 ``integration.rst``.
+
+Release 1.1: frame-good flag
+----------------------------
+
+Release 1.1 changes trailer word 0 alone. Bit 31 is the frame-good flag, and
+the passes count, which filled bits 31:24 in release 1.0, now has bits 30:24:
+
+=====  ==========================================================================
+Bits   Field
+=====  ==========================================================================
+31     ``frame_good``
+30:24  passes run (0 to 4); bits 30:27 are always 0
+23:16  failed rows below R after the last pass
+15:0   unsolved columns in the last pass (0 when no pass ran)
+=====  ==========================================================================
+
+``frame_good`` is 1 when no row below R fails its CRC after the frame's last
+pass and that pass left no unsolved column. When no pass ran, it is 1 when no
+row below R fails, which is always the case, because a failed row at load
+always starts a pass. A receiver written for release 1.0 must mask bit 31
+before it reads the passes count.
+
+The flag comes with the word and is held with it under back-pressure like
+every other bit. Trailer words 1 and 2, the payload words and marks, the
+ports, their timing, the transfer protocol, the resets and the test mode are
+unchanged. ``plan.rst`` derives the flag's corner cases and lists the bench
+cases that test it: ``frame_good_corrected``, ``frame_good_failed_row``,
+``frame_good_unsolved`` and ``frame_good_no_pass``, and ``frame_good``, which
+runs the four in one run. On the release 1.0 RTL, which always sends 0 in
+bit 31, the cases that expect the flag set fail on that bit and the others
+pass, as ``make frame-good-bench-1p0`` requires. Its summary was::
+
+   frame_good_corrected: bit 31 expected 1 in some frame; fails on bit 31 of trailer word 0, as required
+   frame_good_failed_row: bit 31 expected 0 in every frame; passes, as required
+   frame_good_unsolved: bit 31 expected 0 in every frame; passes, as required
+   frame_good_no_pass: bit 31 expected 1 in some frame; fails on bit 31 of trailer word 0, as required
+   frame_good: bit 31 expected 1 in some frame; fails on bit 31 of trailer word 0, as required
+
+On the patched RTL every case passes (``make frame-good-bench``).

@@ -451,3 +451,113 @@ are joined in order. ``scan_out`` is held at 0 while ``test_mode`` is low. A
 lockup latch (``sg13g2_dllrq_1``) stands wherever a chain passes from
 ``demod_clk`` cells to ``core_clk`` cells, and no chain ends on a synchroniser's
 first stage.
+
+Release 1.1: frame-good flag
+----------------------------
+
+Release 1.1 adds one status bit, the frame-good flag, to trailer word 0, so
+that the demultiplexer can take a frame's outcome from a single bit. It is a
+metal-only change on both released layouts, made from the spare cells. The
+flag is combinational on the failed-row, pass and unsolved-column counts that
+already reach the output unit, and no register is added. Trailer word 0
+becomes:
+
+=====  ==========================================================================
+Bits   Field
+=====  ==========================================================================
+31     ``frame_good``, defined below
+30:24  passes run (0 to 4); bits 30:27 are always 0
+23:16  failed rows below R after the last pass, as in 1.0
+15:0   unsolved columns in the last pass (0 when no pass ran), as in 1.0
+=====  ==========================================================================
+
+``frame_good`` is 1 when no row below R fails its CRC after the frame's last
+pass and that pass left no unsolved column. When no pass ran, it is 1 when no
+row below R fails. In every other case it is 0. A frame corrected in one
+pass, for example, ends with trailer word 0 = ``0x8100_0000``.
+
+In release 1.0 the passes count filled bits 31:24. It now has bits 30:24, so
+a reader written for 1.0 must mask bit 31, or it reads a good frame's count
+as 128 more than it is.
+
+Two corners of the definition follow from the decoding rules:
+
+* No frame ends with no pass run and a failed row. A pass runs whenever a row
+  below R fails at load, and the passes setting is at least 1 (a packet with
+  0 is dropped, and the reset configuration has 4). With no pass run the flag
+  is therefore always 1, and no test case of that kind exists.
+* A last pass can leave an unsolved column with every row passing. A column
+  with no error survives every pattern that runs (its syndromes are zero, so
+  the erasures alone give a locator of length e), and an error left in a
+  column fails its row at the recheck unless the CRC misses it. Such a pass
+  therefore needs rows that fail at load but hold the sent bytes, and no
+  running pattern: P + 1 long rows (F > P, so pattern 0 does not run) with
+  patterns = 1. Every column is then unsolved, nothing is written, and the
+  recheck passes every row. The flag is 0.
+
+The unsolved-column count is cleared only when a pass starts, so after a
+frame without a pass it still holds the previous frame's count. The flag
+looks at it only when a pass ran.
+
+Nothing else changes: trailer words 1 and 2, the payload words, the ports and
+their timing, the transfer protocol, the resets, the latency and the scan
+protocol are those of release 1.0.
+
+The RTL change is ``eco/frame_good_rtl.patch``; the model, its tests and the
+output unit's vectors change in ``eco/frame_good_model.patch``, the case
+generator in ``eco/frame_good_cases.patch`` and the top-level bench in
+``eco/frame_good_bench.patch``. make applies them to copies under
+``build/flow/frame_good/`` (``eco/frame_good.mk``). Every 1.0 case is
+generated again there, and trailer word 0 of the 1.0 cases differs from 1.0's
+files in bit 31 alone. The bench checks bits 30:27 and bit 31 of every trailer
+word 0 with messages of their own. Four cases test the flag, each clearing or
+setting it through one term of the definition:
+
+=========================  ======================================  =============  =============  =======
+Case                       Frames                                  Flag           1.0 RTL        1.1 RTL
+=========================  ======================================  =============  =============  =======
+``frame_good_corrected``   N = 10, P = 24, eight errors corrected  1              fails, bit 31  passes
+                           in one pass
+``frame_good_failed_row``  a CRC byte wrong for good, every        0              passes         passes
+                           column solved in both passes
+``frame_good_unsolved``    N = 6, P = 24, patterns = 1, 25 long    0              passes         passes
+                           rows, every column unsolved, every
+                           row passing
+``frame_good_no_pass``     the frame above, then a frame with no   0, then 1      fails, bit 31  passes
+                           error and no pass
+``frame_good``             the four cases above in one run         1, 0, 0, 0, 1  fails, bit 31  passes
+=========================  ======================================  =============  =============  =======
+
+Sign-off takes at most twelve bench runs, and the 1.0 cases fill eleven, so
+the 1.1 design descriptions (``eco/design_a1.json``, ``eco/design_b1.json``)
+run the four cases as the one run ``frame_good``; ``make frame-good-bench``
+runs all sixteen. The 1.0 RTL always sends 0 in bit 31, so a case that expects
+0 there cannot fail on it. ``make frame-good-bench-1p0`` runs the new cases
+on the 1.0 RTL and requires each case that expects 1 in some frame to fail on
+bit 31 and each other case to pass. Its run gave::
+
+   frame_good_corrected FAIL   0.13 s
+   ERROR 55018.0 ns frame_good_corrected: out.hex entry 375 (segment 0): trailer word 0 frame_good (bit 31) expected 1, got 0
+   frame_good_failed_row pass   0.21 s
+   frame_good_unsolved pass   0.09 s
+   frame_good_no_pass FAIL   0.13 s
+   ERROR 59310.2 ns frame_good_no_pass: out.hex entry 566 (segment 1): trailer word 0 frame_good (bit 31) expected 1, got 0
+   frame_good     FAIL   0.15 s
+   ERROR 55541.1 ns frame_good: out.hex entry 375 (segment 0): trailer word 0 frame_good (bit 31) expected 1, got 0
+
+On the patched RTL, ``make frame-good-bench`` passed all sixteen runs
+(16.9 s of run time, ``frame_cycles`` 131,773 as in 1.0), and sign-off's
+lock, design, bench, coverage and mutants checks of level a1 passed: lines
+99.8% (1,459 of 1,462), branches 99.2% (526 of 530), mutants 29 of 30 and 17
+of 20 caught, with the survivors of release 1.0 (22, 97, 102 and 107) and no
+other. Its draw put no mutant on the flag. Three faults put into copies of
+the patched RTL by hand, each dropping one term of the flag, each failed the
+``frame_good`` run and the single case that isolates that term
+(``frame_good_failed_row``, ``frame_good_no_pass`` or
+``frame_good_unsolved``). ``make frame-good-bench-bad-trailer`` sets bit 30
+of trailer word 0 in a copy of the RTL and requires the bench to fail on bits
+30:27, which it does. The output unit's own bench (``make frame-good-units``)
+passes on the patched RTL with the new vectors, in both simulators. Run once
+by hand on the 1.0 RTL with the same vectors, it fails in the two frames that
+expect the flag set, and in no other. Level b1 has the
+same design description and was not run.
