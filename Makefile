@@ -153,6 +153,11 @@ include tests/views/views_lef_spef.mk
 
 include tests/views/views_lib_net.mk
 
+# release 1.1: the frame-good flag's patched sources, benches and metal fix
+include eco/frame_good.mk
+
+include eco/metal_fix.mk
+
 # every view check's damaged copies must fail, and the real views pass
 .PHONY: test-view-checks
 test-view-checks: test-view-checks-lef-spef test-view-checks-lib-net
