@@ -160,3 +160,76 @@ it. Bench runs are named by their ``+test`` value in ``design.json``.
      - ``plan.rst`` states the list storage, the write-back slot and the pass
        length with its write-back.
      - bench ``workload`` (``frame_cycles``)
+
+Release 1.1: the metal fix
+--------------------------
+
+A reading of the plan for release 1.1's frame-good flag and its metal fix,
+worked through ordinary operation, limits, mode changes and the budgets,
+gave ER-1 to ER-5. Each row gives the failing case, the fix now in the
+work and what covers it; the figures are in ``runs/metal_fix.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - Trailer word 0 bits 31:24 are the passes count in 1.0 and in the
+       model. With the flag in bit 31, a reader of 1.0's field sees 128 to
+       132 on every good frame.
+     - serious
+     - The change states that the passes count narrows to bits 30:24 and
+       that a 1.0 reader must mask bit 31 (``plan.rst`` and
+       ``interface.rst``, release 1.1 sections; ``integration.rst``;
+       ``release_notes.rst``). The bench checks that bits 30:27 are 0.
+     - bench run ``frame_good`` and the four single cases
+       (``make frame-good-bench``); ``make frame-good-bench-bad-trailer``
+       (the check fails with bit 30 set)
+   * - ER-2
+     - sign-off's frozen ``clock_tree`` compares clock cells, places and
+       sinks, not wires; the router moves neighbours and clock trunks;
+       revision B's wires already delayed the west SRAM clocks by 35 ps
+       through coupling; the Liberty check compares views with the new
+       layout's own timing and passes whatever shifts.
+     - serious
+     - Only the fix's nets are routed again: every other net is held as
+       special wire of its own shapes while they are routed, on Metal1 to
+       Metal3 (``eco/metal_route.tcl``). Insertion delay and the Liberty
+       port arcs of each new level are compared with 1.0's against a stated
+       tolerance.
+     - the nets-rerouted list and masks changed (``eco/compare_wiring.py``),
+       sign-off's frozen ``layers`` on Metal4 and above, and the comparison
+       of insertion delay and port arcs, in ``runs/metal_fix.rst``
+   * - ER-3
+     - A pipelined change adds a register; the spare flip-flops have clock,
+       data and reset tied low and stand in no chain, so using one adds a
+       clock sink and an unscanned state.
+     - serious
+     - The change is combinational on registers that exist: the trailer
+       word's bit 31 into the reorder buffer's entries. The two synthesised
+       netlists are compared to show that no register is added.
+     - ``make frame-good-compare`` (15,045 flip-flops in both, 8 register
+       inputs changed); frozen ``clock_tree`` in both whole sign-offs
+   * - ER-4
+     - A miss left in ``signoff/pending`` contradicts the release bars:
+       ``--release`` allows nothing open.
+     - serious
+     - The 1.1 release run starts only with no pending row for the new
+       levels; after three well-founded attempts at a miss it runs without
+       ``--release`` and the README says that 1.1 is not signed off.
+     - the 1.1 release run's record
+   * - ER-5
+     - The plan edited the frozen RTL and made the 1.0 rebuild rest on the
+       shared design description.
+     - serious
+     - ``rtl/`` stays at 1.0; the RTL, model, case and bench changes are
+       patches in ``eco/`` applied to copies; each new level has its own
+       design description (``eco/design_a1.json``, ``eco/design_b1.json``);
+       the 1.0 layouts are rebuilt and compared by checksum.
+     - the 1.0 checksums in the release run; sign-off's bench, rtl and
+       equiv on levels a1 and b1

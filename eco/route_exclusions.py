@@ -4,7 +4,9 @@
 Reads the detailed router's marker report, the nets with wiring faults
 (rings of wire) and the fix's spares_used.tsv, and prints each used spare
 whose centre lies within 20 um of a marker's box, the nearest one for each
-marker, and the used spares of each group whose tie net has a wiring fault.
+marker, and the used spares of each group whose tie net has a wiring fault
+or is a source of a marker (the tie net is routed again once a spare of its
+group is used, and a marker on it means the group's place is at fault).
 A report with markers that it can't read, or a fault on a net that is no
 tie net, is an error."""
 import re
@@ -30,6 +32,10 @@ def main(report_path, spares_path, faults_path=None):
     if (markers == 0 and not faults) or len(boxes) != markers:
         sys.exit(f"route_exclusions: {markers} markers, {len(boxes)} boxes read, {len(faults)} nets with faults")
     chosen = set()
+    tie_nets = set(re.findall(r"net:(spare_\S+_tie_[ab]_low)", text))
+    for net in sorted(tie_nets):
+        group = net.rsplit("_tie_", 1)[0]
+        chosen.update(name for name, _, _ in spares if name.startswith(group + "_"))
     for net in faults:
         match = re.fullmatch(r"(spare_.*)_tie_[ab]_low", net)
         if not match:
