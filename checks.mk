@@ -22,13 +22,38 @@ scan-flush: $(CHECKS)/netlist.v $(CHECKS)/cells.v
 	  NETLIST_SIMULATOR='$(NETLIST_SIMULATOR)' tests/scan/run_scan_flush.sh > $(CHECKS)/scan_flush.log 2>&1; \
 	  status=$$?; cat $(CHECKS)/scan_flush.log; exit $$status
 
-# floorplan and scan targets of the placed design
+# Floorplan, spare-cell and scan targets of a placed or routed design. A
+# level with a metal fix names its list of the spares that the fix uses,
+# which the check holds the DEF's spare connections to; with no list every
+# spare must be unused. On a routed DEF the fillers are left out of the
+# utilisation and the row fill, and the fence boxes come from
+# $(BUILD)/reports/fences.txt.
+# $(call targets,DATABASE,SPARES_USED,FOLDER)
+targets = test -f "$(1)" || { echo "no database $(1)"; exit 1; }; \
+  mkdir -p $(3); \
+  CHECKS=$(3) DATABASE=$(1) SPARES_USED=$(2) BUILD=$(BUILD) $(LAYOUT) flow/check_targets.tcl > $(3)/targets.log 2>&1; \
+  status=$$?; grep -e '^targets:' -e '^TARGETS' -e '^Error' $(3)/targets.log; exit $$status
+
 TARGETS_DATABASE ?= $(BUILD)/3_2_place.odb
 check-targets:
-	@test -f "$(TARGETS_DATABASE)" || { echo "no placed database $(TARGETS_DATABASE)"; exit 1; }
-	mkdir -p $(CHECKS)
-	CHECKS=$(CHECKS) DATABASE=$(TARGETS_DATABASE) BUILD=$(BUILD) $(LAYOUT) flow/check_targets.tcl > $(CHECKS)/targets.log 2>&1; \
-	  status=$$?; grep -e '^targets:' -e '^TARGETS' -e '^Error' $(CHECKS)/targets.log; exit $$status
+	@$(call targets,$(TARGETS_DATABASE),,$(CHECKS))
+
+# release 1.1's levels, each with its metal fix's list
+.PHONY: check-targets-a1 check-targets-b1 test-check-targets
+check-targets-a1:
+	@$(call targets,$(LEVEL_A1)/7_1_metal_fix.def,$(LEVEL_A1)/reports/spares_used.tsv,$(CHECKS)/targets_a1)
+
+check-targets-b1:
+	@$(call targets,$(LEVEL_B1)/7_1_metal_fix.def,$(LEVEL_B1)/reports/spares_used.tsv,$(CHECKS)/targets_b1)
+
+# Damaged copies of level a1's spare list and DEF, made in the folder
+# below, must fail the line of their damage (spare lines, utilisation and
+# row fill with counted fillers, row fill with no fences file, scan trace
+# behind a delay cell and without a lockup latch), and the level itself
+# pass every line (tests/spares/test_check_targets.sh).
+test-check-targets:
+	DEF=$(LEVEL_A1)/7_1_metal_fix.def LIST=$(LEVEL_A1)/reports/spares_used.tsv BUILD=$(BUILD) \
+	  LAYOUT='$(LAYOUT)' WORK=$(CHECKS)/test_check_targets tests/spares/test_check_targets.sh
 
 # Equivalence of the last layout netlist to the RTL in functional mode, in
 # two proofs: the synthesized netlist against the RTL, guided by synthesis's

@@ -50,7 +50,7 @@ report_slack_table $reports/slack.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 
 # Worst setup and hold slack through the output of each spare of the fix,
-# in each scene.
+# and of 1.0's w31 gate, in each scene.
 proc path_slack {pin scene delay} {
   sta::redirect_string_begin
   report_checks -through [get_pins $pin] -path_delay $delay -scenes $scene -digits 3
@@ -72,6 +72,12 @@ foreach line [lrange [split [string trim [read [open $reports/spares_used.tsv]]]
   }
   puts $out [join $row \t]
 }
+# and through 1.0's w31 gate, whose inputs the fix moved
+set row [list w31_gate _27412_ Y]
+foreach scene $scenes {
+  lappend row [path_slack _27412_/Y $scene max] [path_slack _27412_/Y $scene min]
+}
+puts $out [join $row \t]
 close $out
 puts [read [open $reports/slack.txt]]
 puts [read [open $reports/patch_paths.tsv]]

@@ -74,3 +74,19 @@ metal-fix-a1: $(LEVEL_A1)/7_1_metal_fix.odb
 metal-fix-b1: $(LEVEL_B1)/7_1_metal_fix.odb
 gds-a1: $(LEVEL_A1)/rs_frame_dec.gds
 gds-b1: $(LEVEL_B1)/rs_frame_dec.gds
+
+# sign-off groups of level a1 that need only the patched sources (the design
+# description, bench, coverage and mutants of release 1.1)
+.PHONY: signoff-sources-1-1
+signoff-sources-1-1: frame-good-sources $(FRAME_GOOD)/rtl/out_unit.sv
+	signoff run signoff/rs_frame_dec_a1.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/sources_1_1
+
+# whole sign-offs of the two levels, one at a time: with their records
+# (--record, into runs/signoff.csv), or with SIGNOFF_BARS=--release in the
+# release run
+SIGNOFF_BARS ?= --record
+.PHONY: signoff-a1 signoff-b1
+signoff-a1: $(LEVEL_A1)/rs_frame_dec.gds frame-good-sources $(FRAME_GOOD)/synth/synth.v
+	signoff run signoff/rs_frame_dec_a1.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/rs_frame_dec-a1
+signoff-b1: $(LEVEL_B1)/rs_frame_dec.gds frame-good-sources $(FRAME_GOOD)/synth/synth.v
+	signoff run signoff/rs_frame_dec_b1.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/rs_frame_dec-b1

@@ -1,4 +1,8 @@
-# Floorplan and scan targets of a placed design: DATABASE (.odb or .def) in
+# Floorplan, spare-cell and scan targets of a placed or routed design:
+# DATABASE, an .odb or a .def; SPARES_USED, a metal fix's list of the spares
+# it uses, or empty; BUILD, the flow's folder, for reports/fences.txt;
+# CHECKS, the folder for row_fill.txt. One line a target, 'TARGETS PASS' or
+# 'TARGETS FAIL' at the end, and exit 1 on a failure.
 
 source flow/kit.tcl
 set_thread_count 3
@@ -42,13 +46,19 @@ set core_height [microns [expr {$core_top - $core_bottom}]]
 # about a third to the cell area, as the floorplan allows for, so the placed
 # design may reach 66% plus a third of the cells' 66% share; more than that
 # eats the room left for clock buffers, hold cells and revision B.
+# A routed database fills every gap of its rows with the flow's filler
+# cells (sg13g2_fill_*, class CORE SPACER, flow/eco.tcl); they are left out
+# of the cell area, and the line says so.
 set cell_area 0.0
 set sram_area 0.0
+set fillers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set sram_area [expr {$sram_area + $area}]
+  } elseif {[$master getType] eq "CORE_SPACER" && [string match sg13g2_fill_* [$master getName]]} {
+    lappend fillers $inst
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -59,7 +69,11 @@ set start_setting [regexp -inline {set utilisation ([0-9.]+)} [read [open flow/f
 set start [lindex $start_setting 1]
 result "start utilisation setting" [expr {$start eq "" ? "none" : $start}] "0.66" [expr {$start ne "" && abs($start - 0.66) < 0.005}]
 set bound [expr {0.66 + (0.66 - $sram_area / $core_area) / 3.0}]
-result "placed utilisation" [format "%.1f%%" [expr {100 * $utilisation}]] [format "at most %.1f%%" [expr {100 * $bound}]] \
+set value [format "%.1f%%" [expr {100 * $utilisation}]]
+if {[llength $fillers]} {
+  append value ", [llength $fillers] fillers left out"
+}
+result "placed utilisation" $value [format "at most %.1f%%" [expr {100 * $bound}]] \
   [expr {$utilisation <= $bound}]
 
 # core outline
@@ -236,11 +250,359 @@ set wrong [lmap setting $settings {
 result "flow routing layers" [expr {[llength $wrong] ? [lindex $wrong 0] : "[llength $settings] settings"}] \
   "Metal1 to Metal5" [expr {[llength $settings] && ![llength $wrong]}]
 
+# Spare cells
+# Groups named spare_<region>_<n>_<role> by flow/spares.tcl: each of the ten
+# cells below, held at its place, every input on a tie cell of its own
+# group, every output unloaded, and so in no scan chain. Counted by region:
+# the key-equation fences, the rest of the centre band, the south-west and
+# south-east corners, and one group in each SRAM channel.
+set spare_mix {
+  sg13g2_tielo 2 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1
+  sg13g2_inv_2 1 sg13g2_buf_2 1 sg13g2_mux2_1 1 sg13g2_dfrbp_1 1
+}
+set spare_roles {nand2 nor2 xor2 xnor2 inv buf mux2 dff}
+
+# A metal fix's list of the spares it uses (SPARES_USED, a TSV file):
+# gate, spare, master, region, x_um and y_um of its centre, role, and pins
+# as PIN=net for every pin that the fix connects. A pin left out of the
+# list stays on its tie or unloaded, such as the B input of an xnor2 used
+# as an inverter.
+set spares_used [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
+set listed {}
+set list_faults {}
+if {$spares_used ne ""} {
+  if {![file readable $spares_used]} {
+    lappend list_faults "cannot read $spares_used"
+  } else {
+    set header 0
+    set number 0
+    set file [open $spares_used]
+    set lines [split [read $file] \n]
+    close $file
+    foreach line $lines {
+      incr number
+      if {[string trim $line] eq "" || [string match #* $line]} continue
+      set fields [split $line \t]
+      if {!$header} {
+        if {$fields ne {gate spare master region x_um y_um role pins}} {
+          lappend list_faults "line $number is no header"
+          break
+        }
+        set header 1
+        continue
+      }
+      if {[llength $fields] != 8} {
+        lappend list_faults "line $number has [llength $fields] fields"
+        continue
+      }
+      lassign $fields gate spare master region x y role pins
+      if {![string is double -strict $x] || ![string is double -strict $y]} {
+        lappend list_faults "line $number: place $x $y"
+        continue
+      }
+      set connections {}
+      foreach pin [split $pins " "] {
+        if {![regexp {^([A-Za-z0-9_]+)=(\S+)$} $pin -> name net] || [dict exists $connections $name]} {
+          lappend list_faults "line $number: pin '$pin'"
+          continue
+        }
+        dict set connections $name $net
+      }
+      if {[dict exists $listed $spare]} {
+        lappend list_faults "line $number: $spare listed again"
+        continue
+      }
+      dict set listed $spare [dict create gate $gate master $master region $region x $x y $y role $role pins $connections]
+    }
+    if {!$header} {
+      lappend list_faults "no header line"
+    } elseif {![dict size $listed]} {
+      lappend list_faults "no spare listed"
+    }
+  }
+}
+
+set spare_groups {}
+set logic_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst isBlock] || [$master getType] ne "CORE"} continue
+  incr logic_cells
+  if {[regexp {^spare_(.+)_(\d+)_[a-z0-9_]+$} [$inst getName] -> region index]} {
+    dict lappend spare_groups $region,$index $inst
+  }
+}
+
+# The fences end at the clock tree, which keeps their boxes in
+# reports/fences.txt (flow/cts.tcl). A database from then on holds none,
+# and its spares are held to the boxes of that file.
+set fence_boxes {}
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  dict set fence_boxes [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set fence_file $build/reports/fences.txt
+if {![dict size $fence_boxes] && [file readable $fence_file]} {
+  set file [open $fence_file]
+  foreach line [split [string trim [read $file]] \n] {
+    if {[llength $line] != 2 || [llength [lindex $line 1]] != 4 ||
+        [llength [lmap value [lindex $line 1] { if {[string is integer -strict $value]} { set value } else continue }]] != 4} {
+      error "targets: unparsed line in $fence_file: $line"
+    }
+    dict set fence_boxes {*}$line
+  }
+  close $file
+  puts "targets: spare regions from $fence_file, as the database holds no fences"
+}
+set key_edges [lmap name [dict keys $fence_boxes] {
+  if {[string match key_equation_* $name]} { lmap index {0 2} { lindex [dict get $fence_boxes $name] $index } } else continue
+}]
+proc region_kind {region} {
+  if {[string match key_equation* $region]} {
+    return key_equation
+  }
+  if {[string match *channel* $region]} {
+    return channel
+  }
+  return $region
+}
+proc plain_name {object} {
+  string map {\\ {}} [$object getName]
+}
+set bad_groups {}
+set untied {}
+set loaded {}
+set loose {}
+set unlisted {}
+set mismatched {}
+set found {}
+set idle_ties {}
+set use {}
+set spare_cells 0
+set by_region {}
+dict for {key cells} $spare_groups {
+  lassign [split $key ,] region index
+  dict incr by_region $region
+  incr spare_cells [llength $cells]
+  set mix {}
+  foreach inst $cells {
+    dict incr mix [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+      lappend loose "[$inst getName] [$inst getPlacementStatus]"
+    }
+  }
+  if {[lsort -stride 2 $mix] ne [lsort -stride 2 $spare_mix]} {
+    lappend bad_groups "$key: $mix"
+  }
+  # its place against its region
+  set box [[lindex $cells 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[dict exists $fence_boxes $region]} {
+    lassign [dict get $fence_boxes $region] fence_left fence_bottom fence_right fence_top
+    set placed [expr {$x > $fence_left && $x < $fence_right && $y > $fence_bottom && $y < $fence_top}]
+  } elseif {[llength $key_edges]} {
+    set west [tcl::mathfunc::min {*}[lmap edge $key_edges { lindex $edge 0 }]]
+    set east [tcl::mathfunc::max {*}[lmap edge $key_edges { lindex $edge 1 }]]
+    set placed [expr {$region eq "west" ? $x < $west : $region eq "east" ? $x > $east : $x > $west && $x < $east}]
+  } else {
+    set placed 0
+  }
+  if {!$placed} {
+    lappend bad_groups "$key lies outside its region"
+  }
+
+  # Each cell's connections, and the pins that leave the unused state: an
+  # input off its group's ties, a gate's loaded output, or a tie that
+  # drives a cell outside its group.
+  foreach inst $cells {
+    set name [$inst getName]
+    regexp {_([a-z0-9]+|tie_[ab])$} $name -> role
+    set is_tie [string match sg13g2_tie* [[$inst getMaster] getName]]
+    set nets {}
+    set changed {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      dict set nets $pin [expr {$net eq "NULL" ? "" : [plain_name $net]}]
+      if {[$iterm isInputSignal]} {
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || [lsearch -exact $cells [$driver getInst]] < 0 ||
+            ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+          dict set changed $pin input
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        set loads [lmap load [$net getITerms] { if {[$load getInst] ne $inst} { set load } else continue }]
+        if {!$is_tie && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+          dict set changed $pin output
+        } elseif {$is_tie} {
+          set outside [lmap load $loads { if {[lsearch -exact $cells [$load getInst]] < 0} { set load } else continue }]
+          if {[llength $outside] || [llength [$net getBTerms]]} {
+            dict set changed $pin output
+          } elseif {![llength $loads]} {
+            lappend idle_ties "$name [$inst getPlacementStatus]"
+          }
+        }
+      } elseif {[$iterm isOutputSignal] && $is_tie} {
+        lappend idle_ties "$name [$inst getPlacementStatus]"
+      }
+    }
+    if {!$is_tie} {
+      dict incr use [region_kind $region],$role,[expr {[dict size $changed] ? "used" : "left"}]
+    }
+
+    # a listed spare: connected exactly as listed, and in use
+    if {[dict exists $listed $name]} {
+      dict set found $name 1
+      set entry [dict get $listed $name]
+      set faults {}
+      foreach {field value} [list master [[$inst getMaster] getName] region $region role $role] {
+        if {[dict get $entry $field] ne $value} {
+          lappend faults "$field $value, listed [dict get $entry $field]"
+        }
+      }
+      set box [$inst getBBox]
+      set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      if {abs($centre_x - [dict get $entry x]) > 0.01 || abs($centre_y - [dict get $entry y]) > 0.01} {
+        lappend faults [format "centre %.2f %.2f, listed %s %s" $centre_x $centre_y [dict get $entry x] [dict get $entry y]]
+      }
+      dict for {pin net} [dict get $entry pins] {
+        if {![dict exists $nets $pin]} {
+          lappend faults "no pin $pin"
+        } elseif {[dict get $nets $pin] ne $net} {
+          lappend faults "$pin on '[dict get $nets $pin]', listed $net"
+        }
+      }
+      dict for {pin kind} $changed {
+        if {![dict exists $entry pins $pin]} {
+          lappend faults [expr {$kind eq "input" ? "$pin off its tie, not listed" : "$pin loaded, not listed"}]
+        }
+      }
+      if {![dict size $changed]} {
+        lappend faults "not in use"
+      }
+      if {[llength $faults]} {
+        lappend mismatched "$name: [join $faults {; }]"
+      }
+      continue
+    }
+
+    # any other spare: unused
+    dict for {pin kind} $changed {
+      if {$kind eq "input"} {
+        lappend untied "$name/$pin"
+      } else {
+        lappend loaded "$name/$pin"
+      }
+    }
+    if {[dict size $changed]} {
+      lappend unlisted $name
+    }
+  }
+}
+dict for {name entry} $listed {
+  if {![dict exists $found $name]} {
+    lappend mismatched "$name: no such spare"
+  }
+}
+
+set share [expr {$logic_cells ? 100.0 * $spare_cells / $logic_cells : 0}]
+result "spare cells" [format "%d in %d groups, %.2f%%" $spare_cells [dict size $spare_groups] $share] \
+  "0.8 to 1.5% of the cells" [expr {$share >= 0.8 && $share <= 1.5}]
+result "spare group make-up and place" [expr {[llength $bad_groups] ? [lindex $bad_groups 0] : "as listed"}] \
+  "ten cells in their region" [expr {[dict size $spare_groups] && ![llength $bad_groups]}]
+result "spare cells held" [expr {[llength $loose] ? [lindex $loose 0] : "all fixed"}] "FIRM, or FIXED in a DEF" [expr {![llength $loose]}]
+result "spare inputs tied" [expr {[llength $untied] ? "[llength $untied]: [lindex $untied 0]" : "all"}] \
+  "on their group's ties" [expr {![llength $untied]}]
+result "spare outputs unloaded" [expr {[llength $loaded] ? "[llength $loaded]: [lindex $loaded 0]" : "all"}] \
+  "none loaded, in no chain" [expr {![llength $loaded]}]
+if {$spares_used eq ""} {
+  puts "targets: no list of spares used (SPARES_USED empty), so every spare must be unused"
+} else {
+  result "spare list" [expr {[llength $list_faults] ? [lindex $list_faults 0] : "[dict size $listed] spares"}] \
+    "read whole" [expr {![llength $list_faults]}]
+  result "spares used outside the list" [expr {[llength $unlisted] ? "[llength $unlisted]: [lindex $unlisted 0]" : "none"}] \
+    "none" [expr {![llength $unlisted]}]
+  result "listed spares as connected" [expr {[llength $mismatched] ? "[llength $mismatched]: [lindex $mismatched 0]" : "[dict size $found] of [dict size $listed]"}] \
+    "pins, master and place as listed" [expr {[dict size $listed] && ![llength $mismatched]}]
+  foreach fault [lrange $list_faults 1 end] {
+    puts "targets: spare list: $fault"
+  }
+  foreach fault [lrange $mismatched 1 end] {
+    puts "targets: listed spare $fault"
+  }
+  foreach name [lrange $unlisted 1 end] {
+    puts "targets: spare used outside the list: $name"
+  }
+}
+if {[llength $idle_ties]} {
+  puts "targets: spare ties left without loads, kept in place: [llength $idle_ties]: [join $idle_ties {, }]"
+}
+set channels [lmap name [dict keys $fence_boxes] { if {[string match *channel* $name]} { set name } else continue }]
+set missing {}
+foreach region [concat band west east [lmap name [dict keys $fence_boxes] { if {[string match key_equation_* $name]} { set name } else continue }]] {
+  if {![dict exists $by_region $region]} {
+    lappend missing $region
+  }
+}
+foreach region $channels {
+  if {![dict exists $by_region $region] || [dict get $by_region $region] != 1} {
+    lappend missing "$region (one group)"
+  }
+}
+set summary [list]
+foreach kind {key_equation band west east channel} {
+  set count 0
+  dict for {region groups} $by_region {
+    if {[string match ${kind}* $region] || ($kind eq "channel" && [string match *channel* $region])} {
+      incr count $groups
+    }
+  }
+  lappend summary "$kind $count"
+}
+result "spare groups by region" [join $summary ", "] "each region, one a channel" \
+  [expr {[llength $channels] && ![llength $missing]}]
+if {[llength $missing]} {
+  puts "targets: spare groups missing in [join $missing {, }]"
+}
+
+# spares used and left, by region and role
+puts "targets: [format %-22s {spares used/left}][join [lmap role $spare_roles { format %7s $role }] {}]    total"
+set totals {}
+foreach kind {key_equation band west east channel all} {
+  set row {}
+  set used 0
+  set left 0
+  foreach role $spare_roles {
+    set counts {}
+    foreach state {used left} {
+      set count 0
+      dict for {entry number} $use {
+        lassign [split $entry ,] entry_kind entry_role entry_state
+        if {($kind eq "all" || $entry_kind eq $kind) && $entry_role eq $role && $entry_state eq $state} {
+          incr count $number
+        }
+      }
+      lappend counts $count
+      incr $state $count
+    }
+    append row [format %7s [join $counts /]]
+  }
+  puts [format "targets:   %-20s%s %8s" $kind $row $used/$left]
+}
+
 # Scan chains
-# Each chain is traced back from its cells' scan inputs through buffers and
-# inverter pairs: to the cell before it, to a lockup latch and the cell before
-# that, or to its head, fed from scan_in[g] directly or through a serial mux.
+# Each chain is traced back from its cells' scan inputs through buffers, the
+# hold repair's delay cells (sg13g2_dlygate4sd*, which pass their input as a
+# buffer does) and inverter pairs: to the cell before it, to a lockup latch
+# (sg13g2_dllrq_*, the latch that flow/scan_stitch.tcl puts in) and the cell
+# before that, or to its head, fed from scan_in[g] directly or through a
+# serial mux.
+set passed {buffer 0 delay 0 inverter 0}
 proc driver {net} {
+  global passed
   set inversions 0
   while {1} {
     set output [$net getFirstOutput]
@@ -252,7 +614,12 @@ proc driver {net} {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_buf_* $master]} {
       set net [[$inst findITerm A] getNet]
+      dict incr passed buffer
+    } elseif {[string match sg13g2_dlygate4sd* $master]} {
+      set net [[$inst findITerm A] getNet]
+      dict incr passed delay
     } elseif {[string match sg13g2_inv_* $master]} {
+      dict incr passed inverter
       set net [[$inst findITerm A] getNet]
       incr inversions
     } else {
@@ -301,7 +668,7 @@ set latches 0
 foreach inst $scan_cells {
   lassign [driver [[$inst findITerm SCD] getNet]] source inversions
   set latch ""
-  if {[string match sg13g2_dl* [master $source]]} {
+  if {[string match sg13g2_dllrq_* [master $source]]} {
     set latch $source
     lassign [driver [[$latch findITerm D] getNet]] source more
     incr inversions $more
@@ -329,6 +696,7 @@ foreach inst $scan_cells {
     lappend unlatched "[$inst getName] takes scan data from [master $source]"
   }
 }
+puts "targets: scan data traced through [dict get $passed buffer] buffers, [dict get $passed delay] delay cells and [dict get $passed inverter] inverters"
 result "scan data inverted" [llength $inverted] "none" [expr {![llength $inverted]}]
 result "lockup latches at hand-overs" [expr {[llength $unlatched] ? [lindex $unlatched 0] : "$latches latches"}] \
   "one at each demod-to-core step" [expr {![llength $unlatched]}]
@@ -407,141 +775,45 @@ result "group chains by strip" [expr {[llength $mixed] ? [lindex $mixed 0] : $sp
 result "chain cells in their strip" [format "at least %.0f%%" [expr {100 * $share_least}]] "over 50%" \
   [expr {$share_least > 0.5}]
 
-# Spare cells
-# Groups named spare_<region>_<n>_<role> by flow/spares.tcl: each of the ten
-# cells below, held at its place, every input on a tie cell of its own
-# group, every output unloaded, and so in no scan chain. Counted by region:
-# the key-equation fences, the rest of the centre band, the south-west and
-# south-east corners, and one group in each SRAM channel.
-set spare_mix {
-  sg13g2_tielo 2 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1
-  sg13g2_inv_2 1 sg13g2_buf_2 1 sg13g2_mux2_1 1 sg13g2_dfrbp_1 1
-}
-set spare_groups {}
-set logic_cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$inst isBlock] || [$master getType] ne "CORE"} continue
-  incr logic_cells
-  if {[regexp {^spare_(.+)_(\d+)_[a-z0-9_]+$} [$inst getName] -> region index]} {
-    dict lappend spare_groups $region,$index $inst
-  }
-}
-set fence_boxes {}
-foreach region [$block getRegions] {
-  dict set fence_boxes [$region getName] [lindex [$region getBoundaries] 0]
-}
-set key_edges [lmap name [dict keys $fence_boxes] {
-  if {[string match key_equation_* $name]} { list [[dict get $fence_boxes $name] xMin] [[dict get $fence_boxes $name] xMax] } else continue
-}]
-set bad_groups {}
-set untied {}
-set loaded {}
-set loose {}
-set spare_cells 0
-set by_region {}
-dict for {key cells} $spare_groups {
-  lassign [split $key ,] region index
-  dict incr by_region $region
-  incr spare_cells [llength $cells]
-  set mix {}
-  foreach inst $cells {
-    dict incr mix [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
-      lappend loose "[$inst getName] [$inst getPlacementStatus]"
-    }
-  }
-  if {[lsort -stride 2 $mix] ne [lsort -stride 2 $spare_mix]} {
-    lappend bad_groups "$key: $mix"
-  }
-  # its place against its region
-  set box [[lindex $cells 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {[dict exists $fence_boxes $region]} {
-    set fence [dict get $fence_boxes $region]
-    set placed [expr {$x > [$fence xMin] && $x < [$fence xMax] && $y > [$fence yMin] && $y < [$fence yMax]}]
-  } elseif {[llength $key_edges]} {
-    set west [tcl::mathfunc::min {*}[lmap edge $key_edges { lindex $edge 0 }]]
-    set east [tcl::mathfunc::max {*}[lmap edge $key_edges { lindex $edge 1 }]]
-    set placed [expr {$region eq "west" ? $x < $west : $region eq "east" ? $x > $east : $x > $west && $x < $east}]
-  } else {
-    set placed 0
-  }
-  if {!$placed} {
-    lappend bad_groups "$key lies outside its region"
-  }
-  foreach inst $cells {
-    set is_tie [string match sg13g2_tie* [[$inst getMaster] getName]]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] in {POWER GROUND}} continue
-      set net [$iterm getNet]
-      if {[$iterm isInputSignal]} {
-        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-        if {$driver eq "NULL" || [lsearch -exact $cells [$driver getInst]] < 0 ||
-            ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-          lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
-      } elseif {[$iterm isOutputSignal] && !$is_tie && $net ne "NULL"} {
-        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
-          lappend loaded "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
-      }
-    }
-  }
-}
-set share [expr {$logic_cells ? 100.0 * $spare_cells / $logic_cells : 0}]
-result "spare cells" [format "%d in %d groups, %.2f%%" $spare_cells [dict size $spare_groups] $share] \
-  "0.8 to 1.5% of the cells" [expr {$share >= 0.8 && $share <= 1.5}]
-result "spare group make-up and place" [expr {[llength $bad_groups] ? [lindex $bad_groups 0] : "as listed"}] \
-  "ten cells in their region" [expr {[dict size $spare_groups] && ![llength $bad_groups]}]
-result "spare cells held" [expr {[llength $loose] ? [lindex $loose 0] : "all fixed"}] "FIRM, or FIXED in a DEF" [expr {![llength $loose]}]
-result "spare inputs tied" [expr {[llength $untied] ? "[llength $untied]: [lindex $untied 0]" : "all"}] \
-  "on their group's ties" [expr {![llength $untied]}]
-result "spare outputs unloaded" [expr {[llength $loaded] ? "[llength $loaded]: [lindex $loaded 0]" : "all"}] \
-  "none loaded, in no chain" [expr {![llength $loaded]}]
-set channels [lmap name [dict keys $fence_boxes] { if {[string match *channel* $name]} { set name } else continue }]
-set missing {}
-foreach region [concat band west east [lmap name [dict keys $fence_boxes] { if {[string match key_equation_* $name]} { set name } else continue }]] {
-  if {![dict exists $by_region $region]} {
-    lappend missing $region
-  }
-}
-foreach region $channels {
-  if {![dict exists $by_region $region] || [dict get $by_region $region] != 1} {
-    lappend missing "$region (one group)"
-  }
-}
-set summary [list]
-foreach kind {key_equation band west east channel} {
-  set count 0
-  dict for {region groups} $by_region {
-    if {[string match ${kind}* $region] || ($kind eq "channel" && [string match *channel* $region])} {
-      incr count $groups
-    }
-  }
-  lappend summary "$kind $count"
-}
-result "spare groups by region" [join $summary ", "] "each region, one a channel" \
-  [expr {[llength $channels] && ![llength $missing]}]
-if {[llength $missing]} {
-  puts "targets: spare groups missing in [join $missing {, }]"
-}
-
 # Headroom rows: key-equation fences and SRAM channels, by the flow's own
-# measure of fill in bins of 8 rows by 30 um.
+# measure of fill in bins of 8 rows by 30 um (flow/row_fill.tcl), taken as
+# the flow takes it after its ECOs (flow/eco.tcl): in the fence boxes,
+# before the filler cells go in. A database from the clock tree on holds no
+# fences, so the boxes of reports/fences.txt, read for the spares above,
+# become regions of this session's copy of the database, and the fillers
+# leave that copy. The check writes no database.
 source flow/row_fill.tcl
 set fill_report $::env(CHECKS)/row_fill.txt
-report_row_fill $fill_report
+file delete $fill_report
+if {![llength [$block getRegions]]} {
+  dict for {name box} $fence_boxes {
+    odb::dbBox_create [odb::dbRegion_create $block $name] {*}$box
+  }
+  if {[dict size $fence_boxes]} {
+    puts "targets: row fill in [dict size $fence_boxes] fence boxes from $fence_file, as the database holds no fences"
+  } else {
+    puts "targets: row fill has no fence boxes: none in the database, none read from $fence_file"
+  }
+}
+if {[llength $fillers]} {
+  foreach inst $fillers {
+    odb::dbInst_destroy $inst
+  }
+  puts "targets: row fill leaves out the [llength $fillers] fillers"
+}
 set fills {}
-foreach line [split [read [open $fill_report]] \n] {
-  if {[regexp {^(key_equation|channel)\s+(\d+)\s+([0-9.]+)\s+([0-9.]+)\s+(\d+)} $line -> kind bins mean most over]} {
-    dict set fills $kind $most
+if {[catch {report_row_fill $fill_report} message]} {
+  puts "targets: row fill not measured: $message"
+} else {
+  foreach line [split [read [open $fill_report]] \n] {
+    if {[regexp {^(key_equation|channel)\s+(\d+)\s+([0-9.]+)\s+([0-9.]+)\s+(\d+)} $line -> kind bins mean most over]} {
+      dict set fills $kind $most
+    }
   }
 }
 foreach kind {key_equation channel} {
   set most [expr {[dict exists $fills $kind] ? [dict get $fills $kind] : "none"}]
-  result "$kind rows fill" [expr {$most eq "none" ? $most : "$most%"}] "at most 70%" \
+  result "$kind rows fill" [expr {$most eq "none" ? "not measured" : "$most%"}] "at most 70%" \
     [expr {$most ne "none" && $most <= 70.0}]
 }
 

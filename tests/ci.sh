@@ -50,6 +50,24 @@ step revision_b make eco-b
 step revision_b_equivalence make equivalence-b
 step revision_b_hold_area make hold-area-b
 
+# release 1.1, the frame-good flag: the patched sources and benches (the
+# new cases fail on the 1.0 RTL where they expect the flag set), the two
+# synthesised netlists compared, sign-off's source groups on the patched
+# design, the metal fix on both revisions' release 1.0 databases, and the
+# spare-cell accounting with its damaged inputs
+step frame_good_sources make frame-good-sources
+step frame_good_model make frame-good-model
+step frame_good_bench make frame-good-bench
+step frame_good_units make frame-good-units
+step frame_good_bench_1p0 make frame-good-bench-1p0
+step frame_good_bad_trailer make frame-good-bench-bad-trailer
+step frame_good_compare make frame-good-compare
+step signoff_sources_1_1 make signoff-sources-1-1
+step metal_fix_a1 make metal-fix-a1 gds-a1
+step metal_fix_b1 make metal-fix-b1 gds-b1
+step targets_1_1 make check-targets-a1 check-targets-b1
+step targets_test make test-check-targets
+
 # hand-off views of both revisions, each read back by its check, and the
 # checks' damaged copies, which must fail
 step views make views views-b
