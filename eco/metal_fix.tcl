@@ -9,17 +9,21 @@
 #   1.1:  w31 = push & ((trailer_index == 1) & trailer_dropped[15]
 #                     | (trailer_index == 0) & frame_good)
 #   frame_good = (failed_count == 0) & !(passes_run != 0 & unsolved_columns != 0)
-# so the fix keeps 1.0's w31 and its buffer tree to the eight entries, and
-# ORs in the new term ahead of that tree:
-#   w31_new = w31_old | (push_index0 & frame_good)
-# with unsolved_columns != 0, passes_run != 0, the AND and the OR built from
+# 1.0's w31 is made by one gate, _27412_ (nor2b: Y = !A & B_N, with
+# A = !(push & trailer_index == 1) from an inverter and B_N =
+# trailer_dropped[15]), whose net _04303_ reaches the eight entries through a
+# buffer and carries Metal5. The fix keeps that gate, its net and every wire
+# of it, and moves only the gate's two inputs to new nets:
+#   A'   = A & !term
+#   B_N' = trailer_dropped[15] | term
+#   term = push_index0 & frame_good
+# so that !A' & B_N' = (!A & trailer_dropped[15]) | term = w31 of 1.1,
+# with unsolved_columns != 0, passes_run != 0 and these gates built from
 # spare gates. A spare mux2 serves as OR (A0 = b, A1 = a, S = a) and as AND
-# (A0 = a, A1 = b, S = a); a spare xnor2 with B left on its tie net serves as
-# an inverter. The last OR is a nor2 and that inverter, so the cluster that
-# sits beside the output unit needs no mux2, whose A0 pin is the hardest to
-# reach among held wires. A net that runs more than 250 um from its driver
-# to a cluster gets a spare buffer beside the driver (tap_<n>) where one is
-# free within 100 um of it.
+# (A0 = a, A1 = b, S = a). A net that runs more than 200 um from its driver
+# to a cluster (100 um from a driver of the 1.0 netlist) gets a spare buffer
+# near the driver (tap_<n>): the free one nearest to the driver, if it lies
+# within half the run.
 #
 # Inputs (environment): BUILD (revision A's flow folder, for the kit),
 # FIX_INPUT (the release 1.0 database of the revision, .odb), FIX_OUTPUT
@@ -105,19 +109,54 @@ proc expect_support {net depth patterns} {
   }
 }
 
-# failed_count == 0 (row_status's all-pass flag), from the row-status registers
+# failed_count == 0 (row_status's all-pass flag), from the row-status
+# registers. Its net and one input net of its gate carry Metal5, and a new
+# load on them would take a new Via4, so the fix remakes the flag from the
+# gate's inputs (a nor3), reading a buffered input before its buffer.
 set failed_zero [net_by_name _05662_]
 expect_support $failed_zero 4 {u_row_status.failed_count?0? u_row_status.failed_count?7?}
+set failed_zero_gate [[lindex [lmap iterm [$failed_zero getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+if {![string match sg13g2_nor3_* [[$failed_zero_gate getMaster] getName]]} {
+  error "metal_fix: the failed-zero flag is not made by a nor3"
+}
+set failed_zero_inputs {}
+foreach pin {A B C} {
+  set net [[$failed_zero_gate findITerm $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set net [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  lappend failed_zero_inputs $net
+}
 # a trailer push with trailer_index == 0
 set push_index0 [net_by_name _03564_]
 expect_support $push_index0 6 {u_out_unit.trailer_index?0? u_out_unit.trailer_index?1? u_out_unit.alloc_pointer*}
-# 1.0's w31: its driver and the buffered net that reaches the eight entries
+# 1.0's w31 gate, its net to the eight entries, and the nets of its inputs
 set w31_driver [$block findInst _27412_]
+if {[[$w31_driver getMaster] getName] ne "sg13g2_nor2b_1"} {
+  error "metal_fix: _27412_ is no sg13g2_nor2b_1"
+}
 set w31_net [output_net $w31_driver Y]
 if {[plain_name $w31_net] ne "_04303_"} {
   error "metal_fix: _27412_ drives [plain_name $w31_net], not _04303_"
 }
 expect_support $w31_net 5 {u_in_ctrl.trailer_dropped?15? u_out_unit.trailer_index?1?}
+set dropped15 [output_net [register_inst "u_in_ctrl.trailer_dropped\[15\]"] Q]
+if {[[$w31_driver findITerm B_N] getNet] ne $dropped15} {
+  error "metal_fix: _27412_/B_N is not on trailer_dropped\[15\]"
+}
+# A comes from an inverter, whose input is !A
+set index1_inverter ""
+foreach iterm [[[$w31_driver findITerm A] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set index1_inverter [$iterm getInst]
+  }
+}
+if {$index1_inverter eq "" || ![string match sg13g2_inv_* [[$index1_inverter getMaster] getName]]} {
+  error "metal_fix: _27412_/A is not driven by an inverter"
+}
+set index1_inverted [[$w31_driver findITerm A] getNet]
 
 set unsolved {}
 for {set bit 0} {$bit < 16} {incr bit} {
@@ -130,8 +169,8 @@ for {set bit 0} {$bit < 3} {incr bit} {
 
 # --- the patch: gates in order, each as name, spare role, inputs, output ----
 # An input is a net object of the 1.0 netlist or the output of an earlier
-# gate (by its name); each output is a new net frame_good_<gate>, but for the
-# last gate, which drives 1.0's w31 net.
+# gate (by its name); each output is a new net frame_good_<gate>. The last
+# two gates' outputs then take 1.0's w31 gate's inputs.
 set patch {}
 for {set group 0} {$group < 4} {incr group} {
   set bits [lrange $unsolved [expr {4 * $group}] [expr {4 * $group + 3}]]
@@ -147,14 +186,16 @@ lappend patch {u_nz16 nand2 {A u_z8a B u_z8b}}
 lappend patch [list p_z01 nor2 [list A [lindex $passes 0] B [lindex $passes 1]]]
 lappend patch [list p_n2 inv [list A [lindex $passes 2]]]
 lappend patch {p_nz nand2 {A p_z01 B p_n2}}
+lappend patch [list z_o mux2 [list A0 [lindex $failed_zero_inputs 1] A1 [lindex $failed_zero_inputs 0] S [lindex $failed_zero_inputs 0]]]
+lappend patch [list z_fz nor2 [list A z_o B [lindex $failed_zero_inputs 2]]]
 lappend patch {f_g1 nand2 {A p_nz B u_nz16}}
-lappend patch [list f_good mux2 [list A0 $failed_zero A1 f_g1 S $failed_zero]]
+lappend patch {f_good mux2 {A0 z_fz A1 f_g1 S z_fz}}
 lappend patch [list w_term_n nand2 [list A $push_index0 B f_good]]
 lappend patch {w_term inv {A w_term_n}}
-lappend patch {w_nor nor2 {A w31_old B w_term}}
-lappend patch {w_or xnor2 {A w_nor}}
+lappend patch [list w_a mux2 [list A0 $index1_inverted A1 w_term_n S $index1_inverted]]
+lappend patch [list v_b mux2 [list A0 w_term A1 $dropped15 S $dropped15]]
 
-set output_pin {nand2 Y nor2 Y inv Y mux2 X buf X xnor2 Y}
+set output_pin {nand2 Y nor2 Y inv Y mux2 X buf X}
 
 # --- spares: free ones by role, and a place for each gate ---------------------
 # A spare is free while no input of it is on a net other than its group's
@@ -211,12 +252,13 @@ proc driver_place {net} {
 }
 
 # The gates come in clusters (u0 to u3: four unsolved bits each; u4: the
-# sixteen; p: passes run; f: frame good; w: the trailer term and the OR),
+# sixteen; p: passes run; z: failed rows zero; f: frame good; w: the
+# trailer term and the w31 gate's new A; v: its new B_N),
 # named by the start of each gate's name. Cluster by cluster, in the order
 # above, all gates of a cluster take the spares of one group: the group,
 # with every role the cluster needs still free, nearest to the mean place
 # of the drivers of the cluster's inputs from outside it (the w cluster
-# also counts the loads of 1.0's w31 net).
+# also counts 1.0's w31 gate, which it feeds).
 proc cluster_of {name} {
   if {[regexp {^(u[0-3])_} $name -> cluster]} {
     return $cluster
@@ -237,7 +279,6 @@ dict for {role insts} $free {
 }
 set chosen {}
 set places {}
-dict set places w31_old [inst_center $w31_driver]
 set clusters {}
 foreach gate $patch {
   dict lappend clusters [cluster_of [lindex $gate 0]] $gate
@@ -263,12 +304,8 @@ dict for {cluster gates} $clusters {
       }
     }
   }
-  if {$cluster eq "w"} {
-    foreach iterm [$w31_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend points [inst_center [$iterm getInst]]
-      }
-    }
+  if {$cluster in {w v}} {
+    lappend points [inst_center $w31_driver]
   }
   set x 0
   set y 0
@@ -309,13 +346,13 @@ dict for {cluster gates} $clusters {
   dict unset groups $best
 }
 
-# Taps: an input that comes from more than 250 um away (a 1.0 driver or a
-# gate of another cluster) is taken through a free spare buffer within
-# 100 um of its driver, one buffer for each source and cluster that reads
-# it; and 1.0's w31 tree, if more than 250 um from the last gate, gets one
-# at that gate.
-set tap_reach [expr {250 * $dbu}]
-set tap_near [expr {100 * $dbu}]
+# Taps: an input that comes from more than 200 um away from a gate of
+# another cluster, or more than 100 um from a 1.0 driver (which may be of
+# the weakest size, with loads of its own), is taken through the free spare
+# buffer nearest to its driver, if that lies within half the run, one
+# buffer for each source and cluster that reads it.
+set tap_reach [expr {200 * $dbu}]
+set tap_reach_1p0 [expr {100 * $dbu}]
 set free_buffers {}
 foreach inst [dict get $free buf] {
   if {$inst ni [dict values $chosen]} {
@@ -354,20 +391,21 @@ foreach gate $patch {
   lassign [dict get $places $name] x y
   set new_inputs {}
   foreach {pin source} $inputs {
-    if {[dict exists $places $source] && $source ne "w31_old" && [cluster_of $source] eq $cluster} {
+    if {[dict exists $places $source] && [cluster_of $source] eq $cluster} {
       lappend new_inputs $pin $source
       continue
     }
     lassign [source_place $source] sx sy
-    if {abs($sx - $x) + abs($sy - $y) <= $tap_reach} {
+    set run [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$run <= ([dict exists $places $source] ? $tap_reach : $tap_reach_1p0)} {
       lappend new_inputs $pin $source
       continue
     }
     set key "$source@$cluster"
     if {![dict exists $tapped $key]} {
-      set inst [take_buffer [list $sx $sy] $tap_near]
+      set inst [take_buffer [list $sx $sy] [expr {$run / 2}]]
       if {$inst eq ""} {
-        puts "metal_fix: no free buffer within 100 um of the driver of [expr {[dict exists $places $source] ? $source : [plain_name $source]}] for cluster $cluster; no tap"
+        puts "metal_fix: no free buffer within half the run from the driver of [expr {[dict exists $places $source] ? $source : [plain_name $source]}] to cluster $cluster; no tap"
         lappend new_inputs $pin $source
         continue
       }
@@ -382,31 +420,6 @@ foreach gate $patch {
   lappend rewired [list $name $role $new_inputs]
 }
 set patch [concat $taps $rewired]
-set load_points {}
-foreach iterm [$w31_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend load_points [inst_center [$iterm getInst]]
-  }
-}
-lassign [dict get $places w_or] x y
-set far 0
-foreach point $load_points {
-  if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) > $tap_reach} {
-    set far 1
-  }
-}
-set w31_tap 0
-if {$far} {
-  set inst [take_buffer [list $x $y] $tap_near]
-}
-if {$far && $inst eq ""} {
-  puts "metal_fix: no free buffer within 100 um of the last gate; no tap"
-} elseif {$far} {
-  dict set chosen w31_tap $inst
-  lappend patch {w31_tap buf {A w_or}}
-  set w31_tap 1
-}
-
 # --- connections --------------------------------------------------------------
 # Nets whose pins change: the new nets, 1.0 nets that gain a load, 1.0's w31
 # net (new driver), and the spares' tie nets that lose loads.
@@ -442,19 +455,10 @@ proc attach {inst pin net} {
   $inst setDoNotTouch $touch
 }
 
-# 1.0's w31 gate now drives a net of its own, read by the OR
-set w31_old [odb::dbNet_create $block frame_good_w31_old]
-attach $w31_driver Y $w31_old
-set nets [dict create w31_old $w31_old]
-# the gate that drives 1.0's w31 net: the last OR, or its tap
-set w31_source [expr {$w31_tap ? "w31_tap" : "w_or"}]
+set nets {}
 foreach gate $patch {
   lassign $gate name role inputs
-  if {$name eq $w31_source} {
-    dict set nets $name $w31_net
-  } else {
-    dict set nets $name [odb::dbNet_create $block frame_good_$name]
-  }
+  dict set nets $name [odb::dbNet_create $block frame_good_$name]
 }
 set report [open $output/reports/spares_used.tsv w]
 puts $report "# spares used by the frame-good metal fix (eco/metal_fix.tcl), written by its run"
@@ -482,6 +486,47 @@ foreach gate $patch {
     [[$inst getMaster] getName] $region [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $role [join $pins " "]]
 }
 close $report
+
+# 1.0's w31 gate takes the new A and B_N
+attach $w31_driver A [dict get $nets w_a]
+attach $w31_driver B_N [dict get $nets v_b]
+
+# No 1.0 net that changes may carry Metal5 or Via4: the fix's wiring holds
+# those masks.
+proc held_layers {net} {
+  set found {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $found
+  }
+  set shape [odb::new_dbShape]
+  set shapes [odb::new_dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [[$shape getVia] getTechVia]
+      }
+      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    } else {
+      set layers [list [[$shape getTechLayer] getName]]
+    }
+    foreach layer $layers {
+      if {$layer in {Metal5 TopMetal1}} {
+        lappend found $layer
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+foreach name $changed {
+  set net [$block findNet $name]
+  set layers [held_layers $net]
+  if {[llength $layers]} {
+    error "metal_fix: net [plain_name $net], which the fix changes, carries $layers"
+  }
+}
 
 # The changed nets are routed again by metal_route.tcl. A 1.0 net that only
 # gains a load keeps its wire, which the router extends to the new pin; the

@@ -5,10 +5,16 @@
 # read from the edited DEF, turns every net but the fix's into a special net
 # whose special wires are its routed shapes, one for one: the router then
 # takes them as fixed metal and routes the fix's nets around them. The fix's
-# nets use Metal1 to Metal3 only, so Metal4, Metal5, TopMetal1 and their vias
-# keep their 1.0 shapes. The session's DEF is a scratch copy: splice_nets.py
-# takes the fix's nets' wiring from it into the edited DEF, whose other nets
-# keep their regular wires.
+# nets use Metal1 to Metal4; none of them carries Metal5 in 1.0
+# (metal_fix.tcl checks it), so Metal5, TopMetal1, Via4 and TopVia1 keep
+# their 1.0 shapes, and metal_fix.sh fails an attempt that changed one.
+# With Metal5 in the range, the router took it for short jogs even with
+# no global-route capacity there and the nets limited to Metal4. (With
+# Metal1 to Metal3 alone the router left markers where a cluster's new nets
+# meet the held wires around its spare group, in all six attempts of a run
+# on revision B.) The session's DEF is a scratch copy: splice_nets.py takes
+# the fix's nets' wiring from it into the edited
+# DEF, whose other nets keep their regular wires.
 #
 # Inputs (environment): BUILD (revision A's flow folder, for the kit),
 # FIX_OUTPUT (this level's folder, with 7_0_edit.def and patch_nets.txt).
@@ -69,8 +75,8 @@ foreach net [$block getNets] {
 }
 puts "metal_route: $held nets held as special wires, $held_shapes shapes"
 
-# the fix's nets, on Metal1 to Metal3
-set_routing_layers -signal Metal1-Metal3
+# the fix's nets, on Metal1 to Metal4
+set_routing_layers -signal Metal1-Metal4
 global_route -congestion_report_file $output/reports/grt_congestion.rpt -verbose
 detailed_route -output_drc $output/reports/route_drc.rpt -verbose 1
 set violations [llength [regexp -all -inline {violation type} [read [open $output/reports/route_drc.rpt]]]]

@@ -2,9 +2,9 @@
 """Spares beside the router's markers, for the next attempt of eco/metal_fix.sh.
 
 Reads the detailed router's marker report, the nets with wiring faults
-(rings of wire) and the fix's spares_used.tsv, and prints each used spare
-whose centre lies within 20 um of a marker's box, the nearest one for each
-marker, and the used spares of each group whose tie net has a wiring fault
+(rings of wire) and the fix's spares_used.tsv, and prints the used spare
+nearest to each marker (within 20 um), and the used spares of each group
+whose tie net has a wiring fault
 or is a source of a marker (the tie net is routed again once a spare of its
 group is used, and a marker on it means the group's place is at fault).
 A report with markers that it can't read, or a fault on a net that is no
