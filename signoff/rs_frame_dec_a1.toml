@@ -26,7 +26,7 @@ gds = "$build/frame_good/a1/rs_frame_dec.gds"
 [frozen]
 start = "$build/5_4_eco.def"
 keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
 
 # modes
 [[mode]]
