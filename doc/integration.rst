@@ -254,6 +254,38 @@ It adds buffers and delay cells, resizes cells and reroutes their nets
 - the SDC of each mode reads revision A's and adds the two tighter limits
   (``eco/constraints/``).
 
+Release 1.1: frame-good flag
+----------------------------
+
+Release 1.1 adds bit 31 of trailer word 0, ``frame_good``: 1 when no row
+below R fails its CRC after the frame's last pass and that pass left no
+unsolved column; with no pass run, 1 when no row below R fails. The passes
+count narrows from bits 31:24 to bits 30:24: a receiver written for release
+1.0 must mask bit 31 before it reads the count, or it reads a good frame's
+count as 128 more. Nothing else of the interface changes: the other trailer
+words, the payload, the ports and their timing, the resets and the test
+protocol are release 1.0's (``doc/interface.rst``, release 1.1 section).
+
+Both revisions take the change as a metal fix on their release 1.0
+databases: levels ``rs_frame_dec-a1`` (from A) and ``rs_frame_dec-b1`` (from
+B), made by ``make metal-fix-a1`` and ``make metal-fix-b1``
+(``runs/metal_fix.rst``). For the chip:
+
+- The cells, their places, the ports, pins, outline and clock trees are
+  release 1.0's; sign-off's frozen check holds them, with fill and taps.
+- Masks changed: Metal1 to Metal4 and Via1 to Via3 at both levels. Via4,
+  Metal5, TopVia1, TopMetal1 and every supply shape are release 1.0's.
+- Spares used: 38 at a1 and 39 at b1, all in the band region; left: 1,554
+  and 1,553 (314 and 313 of them in the band, 880 in the key-equation
+  fences, 144 on each side, 72 in the channels). ``make check-targets-a1``
+  and ``-b1`` give the table by region and role.
+- The fix's nets are routed with every other net held; no clock net and no
+  port's net is among them. The insertion delay and the Liberty port arcs
+  of the new levels are compared with release 1.0's by the 1.1 view checks;
+  their figures are not yet recorded here.
+- Level b1 misses setup and the 0.75 ns transition limit in the flow's
+  timing (``runs/metal_fix.rst``); release 1.1 is not signed off.
+
 Known weaknesses that bear on integration
 -----------------------------------------
 

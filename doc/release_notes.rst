@@ -1,6 +1,49 @@
 Release notes
 =============
 
+Release 1.1 (not yet released)
+------------------------------
+
+Release 1.1 adds the frame-good flag to trailer word 0 as a metal-only fix
+on both released revisions. It is not released: level b1 misses setup and
+the transition limit in the flow's timing, and no release run of 1.1 has
+been made (``runs/metal_fix.rst``).
+
+Interface
+~~~~~~~~~
+
+- Trailer word 0, bit 31: ``frame_good``. The passes count moves from bits
+  31:24 to bits 30:24; bits 30:27 are 0. A reader written for release 1.0
+  must mask bit 31.
+- Nothing else changes: the other trailer words, payload, ports, timing,
+  resets and the test protocol are release 1.0's.
+
+Design and verification
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``rtl/`` stays at release 1.0. The RTL, model, case generator, top-level
+  bench and output-unit bench changes are patches in ``eco/`` that make
+  applies to copies under ``build/flow/frame_good/`` (``eco/frame_good.mk``).
+- Four new cases test the flag; the cases that expect it set fail on the 1.0
+  RTL (``make frame-good-bench-1p0``), and the check of bits 30:27 fails on
+  an RTL with bit 30 set (``make frame-good-bench-bad-trailer``).
+- The synthesised netlists of 1.0 and 1.1 hold the same 15,045 flip-flops;
+  the next-state logic of eight register inputs changed
+  (``make frame-good-compare``).
+
+Layout
+~~~~~~
+
+- Levels ``rs_frame_dec-a1`` and ``rs_frame_dec-b1``: revision A's and
+  revision B's release 1.0 databases with the fix made from 38 and 39 spare
+  cells by one script (``eco/metal_fix.tcl``, ``eco/metal_route.tcl``);
+  only the fix's nets are routed, on Metal1 to Metal4, with every other net
+  held; Via4 and above are unchanged.
+- ``make check-targets`` counts spare cells used and left by region and
+  accepts a used spare only as the fix's list names it; it now also judges
+  routed databases (fillers left out of utilisation, scan trace through
+  delay cells, row fill from the fence file).
+
 Release 1.0
 -----------
 

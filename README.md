@@ -38,6 +38,28 @@ Release 1.0 is commit 2c15f9c (tag `v1.0`), the commit of the release run;
   them and gives what the chip needs; `doc/release_notes.rst` lists what
   changed since the first signed-off layouts.
 
+## Release 1.1 (in progress, not signed off)
+
+Release 1.1 adds a frame-good flag in bit 31 of trailer word 0 (the passes
+count narrows to bits 30:24; a 1.0 reader must mask bit 31) as a metal-only
+fix on both released databases, made from the spare cells: levels
+`rs_frame_dec-a1` (`signoff/rs_frame_dec_a1.toml`) and `rs_frame_dec-b1`
+(`signoff/rs_frame_dec_b1.toml`). `rtl/` stays at release 1.0 and the RTL
+freeze below stands: every RTL, model and bench change is a patch in `eco/`
+that make applies to a copy. The record is `runs/metal_fix.rst`.
+
+- The two synthesised netlists hold the same 15,045 flip-flops; eight
+  register inputs' logic changed (`make frame-good-compare`).
+- One script (`eco/metal_fix.tcl`, `eco/metal_route.tcl`, driven by
+  `eco/metal_fix.sh`) makes both levels: 38 and 39 spare cells, only the
+  fix's nets routed with every other net held, masks Metal1 to Metal4 and
+  Via1 to Via3 changed, Via4 and above unchanged.
+- Level a1 meets every bar in the flow's timing; level b1 misses setup
+  (-0.536 ns) and the 0.75 ns transition limit in the flow's timing, from
+  where its spare clusters sit. Release 1.1 is not signed off, and no 1.1
+  release run has been made. The targets table below is still release
+  1.0's.
+
 ## Targets and results
 
 Figures are from the release run at commit 2c15f9c (`runs/release.rst`,
@@ -119,7 +141,11 @@ the equivalence check of the last netlist against the RTL, and revision B's
 ECO with the test of its clock-cell guard, its equivalence check against
 revision A and its hold-area check; then the hand-off views of both
 revisions with their read-back checks and the checks' damaged copies, and
-the proofs of the four mutants that the bench cannot see. `.ci/run`
+the proofs of the four mutants that the bench cannot see. For release 1.1
+it runs the patched model and benches (and the new cases on the 1.0 RTL,
+which must fail where they expect the flag set), the netlist comparison,
+sign-off's source groups on the patched design, both metal fixes, and the
+spare-cell accounting with its damaged inputs. `.ci/run`
 installs what these use and calls it.
 
 Other targets: `make test` (model, unit benches, bench), the flow stages
