@@ -199,11 +199,11 @@ work and what covers it; the figures are in ``runs/metal_fix.rst``.
      - serious
      - Only the fix's nets are routed again: every other net is held as
        special wire of its own shapes while they are routed, on Metal1 to
-       Metal3 (``eco/metal_route.tcl``). Insertion delay and the Liberty
+       Metal4 (``eco/metal_route.tcl``). Insertion delay and the Liberty
        port arcs of each new level are compared with 1.0's against a stated
        tolerance.
      - the nets-rerouted list and masks changed (``eco/compare_wiring.py``),
-       sign-off's frozen ``layers`` on Metal4 and above, and the comparison
+       sign-off's frozen ``layers`` on Via4 and above, and the comparison
        of insertion delay and port arcs, in ``runs/metal_fix.rst``
    * - ER-3
      - A pipelined change adds a register; the spare flip-flops have clock,
@@ -214,7 +214,8 @@ work and what covers it; the figures are in ``runs/metal_fix.rst``.
        word's bit 31 into the reorder buffer's entries. The two synthesised
        netlists are compared to show that no register is added.
      - ``make frame-good-compare`` (15,045 flip-flops in both, 8 register
-       inputs changed); frozen ``clock_tree`` in both whole sign-offs
+       inputs changed); frozen ``clock_tree`` in the whole sign-offs of the
+       two levels
    * - ER-4
      - A miss left in ``signoff/pending`` contradicts the release bars:
        ``--release`` allows nothing open.
