@@ -191,8 +191,37 @@ Sign-off
 Whole sign-offs, one at a time with the machine to themselves, with
 ``--record`` (``runs/signoff.csv``):
 
-- rs_frame_dec-a1: see the section that follows this one once the run has
-  ended.
+- rs_frame_dec-a1, at commit 72eb72a on the layout of the figures above
+  (DEF SHA-256 661e2b78...):
+  ``SIGNOFF PASS rs_frame_dec-a1: 30 passed; not applicable: rebuilt,
+  levels, faults, record``. frozen passes against release 1.0's DEF with
+  ``base_layers``, ports, pins, pin order, outline, clock tree and the held
+  masks; cells added, moved, removed and resized are 0; sign-off counts 84
+  nets rerouted, the fix's list. equiv (against the 1.1 netlist) and rtl
+  (against the patched RTL) pass, and so do bench, coverage (lines 99.8%,
+  branches 99.2%) and mutants (96.7%).
+- rs_frame_dec-b1: no whole run. Its misses in the flow's timing are above;
+  sign-off's slack, electrical and frozen groups alone were run on it
+  (below), and the misses stand in ``signoff/pending``.
+
+Before and after, level a1 against release 1.0's revision A (sign-off
+figures; release 1.0 from the release run at 2c15f9c):
+
+======================  ==============  ==============
+Figure                  Release 1.0 A   Level a1
+======================  ==============  ==============
+Setup, slow corner      +0.194 ns       +0.194 ns
+Hold, fast corner       +0.029 ns       +0.029 ns
+Power                   120.22 mW       120.23 mW
+IR drop                 0.086%          0.086%
+Placed cells            196,357         196,357
+Cells added, moved      --              0, 0
+Spares left             1,592           1,554 (38 used)
+======================  ==============  ==============
+
+The fix's paths are not the level's worst in sign-off's timing; the level's
+worst setup and hold paths are release 1.0's. The worst transition is within
+the limit (electrical passes); sign-off gives no figure for it.
 
 Picture
 -------

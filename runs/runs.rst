@@ -37,8 +37,12 @@ release attempt, B: PASS           d3ac5c7   sign-off        +0.221   0       +0
 B's clock shift traced             c587ca3   reports         --       --      --      --        --           ``clock_shift_b.rst``
 release run 1.0, A: PASS           2c15f9c   sign-off        +0.194   0       +0.029  --        --           ``release.rst``
 release run 1.0, B: PASS           2c15f9c   sign-off        +0.221   0       +0.021  --        --           ``release.rst``
+metal fix 1.1, a1 (flow)          2ba4d14   metal fix       +0.116   0       +0.030  --        0            ``metal_fix.rst``
+metal fix 1.1, b1 (flow)          2ba4d14   metal fix       -0.536   -1.167  +0.023  --        0            ``metal_fix.rst``
+whole sign-off a1: PASS            72eb72a   sign-off        +0.194   0       +0.029  --        --           ``metal_fix.rst``
 =================================  ========  ==============  =======  ======  ======  ========  ===========  ==========================
 
 Records: ``trial_synthesis.rst``, ``placement_first.rst``, ``layout_checks.rst``, ``route_first.rst``,
 ``signoff_first.rst``, ``signoff_whole.rst``, ``revision_b.rst``, ``timing_correlation.rst``,
-``mutant_proofs.rst``, ``closure.rst``, ``release.rst``, ``clock_shift_b.rst``.
+``mutant_proofs.rst``, ``closure.rst``, ``release.rst``, ``clock_shift_b.rst``,
+``metal_fix.rst``.

@@ -13,6 +13,20 @@ rs_frame_dec,setup_slack_ns,0.19399
 rs_frame_dec,synth_cells,157441
 rs_frame_dec,timed_endpoints,148079
 rs_frame_dec,wire_length_um,1.51193e+07
+rs_frame_dec-a1,bench_frame_cycles,131773
+rs_frame_dec-a1,cell_area_um2,2.83773e+06
+rs_frame_dec-a1,core_area_um2,7.13551e+06
+rs_frame_dec-a1,die_area_um2,7.24387e+06
+rs_frame_dec-a1,excepted_endpoints,30376
+rs_frame_dec-a1,exceptions,21
+rs_frame_dec-a1,hold_slack_ns,0.029147
+rs_frame_dec-a1,max_delays_ns,7.692
+rs_frame_dec-a1,period_ns,7.692
+rs_frame_dec-a1,power_mw,120.229
+rs_frame_dec-a1,setup_slack_ns,0.19399
+rs_frame_dec-a1,synth_cells,157143
+rs_frame_dec-a1,timed_endpoints,148079
+rs_frame_dec-a1,wire_length_um,1.51284e+07
 rs_frame_dec-b,bench_frame_cycles,131773
 rs_frame_dec-b,cell_area_um2,2.858e+06
 rs_frame_dec-b,core_area_um2,7.13551e+06
