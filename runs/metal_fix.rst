@@ -200,9 +200,11 @@ Whole sign-offs, one at a time with the machine to themselves, with
   nets rerouted, the fix's list. equiv (against the 1.1 netlist) and rtl
   (against the patched RTL) pass, and so do bench, coverage (lines 99.8%,
   branches 99.2%) and mutants (96.7%).
-- rs_frame_dec-b1: no whole run. Its misses in the flow's timing are above;
-  sign-off's slack, electrical and frozen groups alone were run on it
-  (below), and the misses stand in ``signoff/pending``.
+- rs_frame_dec-b1: no whole run. Sign-off's slack, electrical and frozen
+  groups on its layout: frozen passes; slack fails, setup -0.466 ns (2
+  endpoints, unsolved_columns[15] to entries[6][37]); electrical fails, 15
+  pins over 0.75 ns at the slow corner, worst 2.11 ns. Its misses in the
+  flow's timing are above, and the misses stand in ``signoff/pending``.
 
 Before and after, level a1 against release 1.0's revision A (sign-off
 figures; release 1.0 from the release run at 2c15f9c):

@@ -54,9 +54,11 @@ that make applies to a copy. The record is `runs/metal_fix.rst`.
   `eco/metal_fix.sh`) makes both levels: 38 and 39 spare cells, only the
   fix's nets routed with every other net held, masks Metal1 to Metal4 and
   Via1 to Via3 changed, Via4 and above unchanged.
-- Level a1 meets every bar in the flow's timing; level b1 misses setup
-  (-0.536 ns) and the 0.75 ns transition limit in the flow's timing, from
-  where its spare clusters sit. Release 1.1 is not signed off, and no 1.1
+- Level a1: `SIGNOFF PASS rs_frame_dec-a1: 30 passed` (whole run with
+  `--record` at 72eb72a): metal-only against release 1.0 A, setup +0.194 ns,
+  hold +0.029 ns. Level b1 misses setup (-0.466 ns) and the 0.75 ns
+  transition limit (2.11 ns) in sign-off's slack and electrical groups, from
+  where its spare clusters sit; both misses stand in `signoff/pending`. Release 1.1 is not signed off, and no 1.1
   release run has been made. The targets table below is still release
   1.0's.
 
