@@ -158,6 +158,8 @@ include eco/frame_good.mk
 
 include eco/metal_fix.mk
 
+include eco/views_1_1.mk
+
 # every view check's damaged copies must fail, and the real views pass
 .PHONY: test-view-checks
 test-view-checks: test-view-checks-lef-spef test-view-checks-lib-net

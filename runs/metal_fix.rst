@@ -232,3 +232,30 @@ Picture
 on each level's DEF): the band within 40 um of the used spares, cell
 outlines in grey, used spares in red, the fix's nets' wires by layer (Metal1
 blue, Metal2 green, Metal3 orange, Metal4 purple; tie nets left out).
+
+Hand-off views of the new levels against release 1.0
+----------------------------------------------------
+
+``make views-a1 views-b1`` (``eco/views_1_1.mk``) wrote the views of both
+levels from the layouts of this record; ``check-lef``, ``check-spef``,
+``check-netlist`` and ``check-liberty`` in their ``-a1`` and ``-b1`` forms
+all pass (Liberty within 0.8 ps of flat timing). ``make compare-views-1-1``
+(``eco/compare_views.py``; tolerance 0.010 ns on each Liberty value and
+mean insertion delay, derived in the script from the chip's +0.061 ns port
+hold; its damaged copies fail, ``make test-compare-views-1-1``, 17 cases)
+**fails at both levels**:
+
+- LEF: outline and pins are 1.0's; the Metal4 obstructions grow by
+  1,361 um2 (a1) and 592 um2 (b1) in the band, from the fix's Metal4 wire.
+- Insertion delay: every mean within 0.001 ns of 1.0's at every corner.
+- Liberty: the clock-to-output arcs of ``out_data[0]``, ``[4]``, ``[8]``,
+  ``[10]`` and ``[14]`` are slower by up to 59 ps (a1, slow) and 35 ps (b1,
+  slow): no port net changed, but the output registers' Q nets gained
+  coupling from the fix's new wires (6.6 fF from ``unsolved_columns[12]`` on
+  ``out_data[8]``'s in a1). Setup and hold arcs move by under 1 ps. b1's
+  model gives core_clk a minimum period of 8.228 ns at the slow corner,
+  above 7.692 ns, from the same paths as its setup miss.
+
+So the 1.1 views are not a drop-in for 1.0's: a chip takes the 1.1 LEF and
+Liberty, or the fix's route beside the output registers changes. This is
+listed as a miss; the comparison is not in CI.
