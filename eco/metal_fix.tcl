@@ -19,11 +19,17 @@
 #   term = push_index0 & frame_good
 # so that !A' & B_N' = (!A & trailer_dropped[15]) | term = w31 of 1.1,
 # with unsolved_columns != 0, passes_run != 0 and these gates built from
-# spare gates. A spare mux2 serves as OR (A0 = b, A1 = a, S = a) and as AND
-# (A0 = a, A1 = b, S = a). A net that runs more than 200 um from its driver
-# to a cluster (100 um from a driver of the 1.0 netlist) gets a spare buffer
-# near the driver (tap_<n>): the free one nearest to the driver, if it lies
-# within half the run.
+# spare gates. A spare mux2 serves as OR (A0 = b, A1 = a, S = a), as AND
+# (A0 = a, A1 = b, S = a) and, with A1 left on its group's tie-low cell, as
+# A0 & !S. The mux2 is the role that most clusters need, so failed rows
+# not zero (z_nz = a | b | c of the nor3's inputs a, b, c) is remade from a
+# nor2, an inverter and a nand2, and frame_good = f_g1 & !z_nz takes a mux2
+# with A1 on its tie; of the nor3's inputs, c comes from the weakest driver
+# (a nand4_1) and takes a nor2 input, the smallest load.
+# A net that runs more than 150 um from its driver to a cluster (100 um
+# from a driver of the 1.0 netlist) gets a spare buffer near the driver
+# (tap_<n>): the free one nearest to the driver, if it lies within half
+# the run.
 #
 # Inputs (environment): BUILD (revision A's flow folder, for the kit),
 # FIX_INPUT (the release 1.0 database of the revision, .odb), FIX_OUTPUT
@@ -129,6 +135,15 @@ foreach pin {A B C} {
   }
   lappend failed_zero_inputs $net
 }
+set weakest ""
+foreach iterm [[lindex $failed_zero_inputs 2] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set weakest [[$iterm getInst] getMaster]
+  }
+}
+if {$weakest eq "" || [$weakest getName] ne "sg13g2_nand4_1"} {
+  error "metal_fix: the failed-zero nor3's C input is not driven by an sg13g2_nand4_1"
+}
 # a trailer push with trailer_index == 0
 set push_index0 [net_by_name _03564_]
 expect_support $push_index0 6 {u_out_unit.trailer_index?0? u_out_unit.trailer_index?1? u_out_unit.alloc_pointer*}
@@ -186,10 +201,11 @@ lappend patch {u_nz16 nand2 {A u_z8a B u_z8b}}
 lappend patch [list p_z01 nor2 [list A [lindex $passes 0] B [lindex $passes 1]]]
 lappend patch [list p_n2 inv [list A [lindex $passes 2]]]
 lappend patch {p_nz nand2 {A p_z01 B p_n2}}
-lappend patch [list z_o mux2 [list A0 [lindex $failed_zero_inputs 1] A1 [lindex $failed_zero_inputs 0] S [lindex $failed_zero_inputs 0]]]
-lappend patch [list z_fz nor2 [list A z_o B [lindex $failed_zero_inputs 2]]]
+lappend patch [list z_01 nor2 [list A [lindex $failed_zero_inputs 0] B [lindex $failed_zero_inputs 2]]]
+lappend patch [list z_n1 inv [list A [lindex $failed_zero_inputs 1]]]
+lappend patch {z_nz nand2 {A z_01 B z_n1}}
 lappend patch {f_g1 nand2 {A p_nz B u_nz16}}
-lappend patch {f_good mux2 {A0 z_fz A1 f_g1 S z_fz}}
+lappend patch {f_good mux2 {A0 f_g1 S z_nz}}
 lappend patch [list w_term_n nand2 [list A $push_index0 B f_good]]
 lappend patch {w_term inv {A w_term_n}}
 lappend patch [list w_a mux2 [list A0 $index1_inverted A1 w_term_n S $index1_inverted]]
@@ -254,11 +270,15 @@ proc driver_place {net} {
 # The gates come in clusters (u0 to u3: four unsolved bits each; u4: the
 # sixteen; p: passes run; z: failed rows zero; f: frame good; w: the
 # trailer term and the w31 gate's new A; v: its new B_N),
-# named by the start of each gate's name. Cluster by cluster, in the order
-# above, all gates of a cluster take the spares of one group: the group,
-# with every role the cluster needs still free, nearest to the mean place
-# of the drivers of the cluster's inputs from outside it (the w cluster
-# also counts 1.0's w31 gate, which it feeds).
+# named by the start of each gate's name. All gates of a cluster take the
+# spares of one group: the group, with every role the cluster needs still
+# free, nearest to the mean place of the drivers of the cluster's inputs
+# from outside it and of the loads of its outputs, where those are placed
+# already (the w and v clusters also count 1.0's w31 gate, which they
+# feed). The clusters at the end of the cone take their groups first: w
+# and v, whose place the w31 gate and its 1.0 inputs fix, and z, whose
+# inputs are all 1.0 nets; then the unsolved and passes clusters; and last
+# f, between its three sources and the w cluster.
 proc cluster_of {name} {
   if {[regexp {^(u[0-3])_} $name -> cluster]} {
     return $cluster
@@ -280,10 +300,16 @@ dict for {role insts} $free {
 set chosen {}
 set places {}
 set clusters {}
+set patch_gates [lmap gate $patch {lindex $gate 0}]
 foreach gate $patch {
   dict lappend clusters [cluster_of [lindex $gate 0]] $gate
 }
-dict for {cluster gates} $clusters {
+set cluster_order {w v z u0 u1 u2 u3 u4 p f}
+if {[lsort [dict keys $clusters]] ne [lsort $cluster_order]} {
+  error "metal_fix: clusters [dict keys $clusters] are not those of the order $cluster_order"
+}
+foreach cluster $cluster_order {
+  set gates [dict get $clusters $cluster]
   set points {}
   set roles {}
   set names {}
@@ -299,8 +325,20 @@ dict for {cluster gates} $clusters {
       }
       if {[dict exists $places $source]} {
         lappend points [dict get $places $source]
-      } else {
+      } elseif {$source ni $patch_gates} {
         lappend points [driver_place $source]
+      }
+    }
+  }
+  # loads of this cluster's outputs in clusters placed already
+  foreach gate $patch {
+    lassign $gate load role inputs
+    if {![dict exists $places $load] || $load in $names} {
+      continue
+    }
+    foreach {pin source} $inputs {
+      if {$source in $names} {
+        lappend points [dict get $places $load]
       }
     }
   }
@@ -346,12 +384,12 @@ dict for {cluster gates} $clusters {
   dict unset groups $best
 }
 
-# Taps: an input that comes from more than 200 um away from a gate of
+# Taps: an input that comes from more than 150 um away from a gate of
 # another cluster, or more than 100 um from a 1.0 driver (which may be of
 # the weakest size, with loads of its own), is taken through the free spare
 # buffer nearest to its driver, if that lies within half the run, one
 # buffer for each source and cluster that reads it.
-set tap_reach [expr {200 * $dbu}]
+set tap_reach [expr {150 * $dbu}]
 set tap_reach_1p0 [expr {100 * $dbu}]
 set free_buffers {}
 foreach inst [dict get $free buf] {
