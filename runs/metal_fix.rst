@@ -9,7 +9,7 @@ databases, made from the spare cells by one script: levels ``rs_frame_dec-a1``
 revision B, ``build/flow/revision_b/6_5_eco``). This record gives the change,
 the spares used, the nets rerouted, the masks changed, the timing of the new
 paths and the sign-off of each level. Unless a run is named, the figures are
-from the flow's reports of the layouts made at commit 2ba4d14 with the
+from the flow's reports of the layouts made at commit 95e58b1 with the
 scripts of this record's commit (``make metal-fix-a1 metal-fix-b1``;
 ``build/flow/frame_good/<level>/reports``).
 
@@ -52,21 +52,28 @@ One script serves both levels. Gates come in clusters (four unsolved bits
 each, the sixteen, passes run, failed rows zero, frame good, the trailer
 term with the w31 gate's new A, its new B_N); each cluster takes the group
 with every role it needs free, nearest to the mean place of the drivers of
-its inputs. A run longer than 200 um from a gate of another cluster, or
-100 um from a 1.0 driver, gets a spare buffer beside the driver where one
-is free within half the run. The routing runs in attempts: where the router
-leaves a marker, the spare nearest to it (or the whole group whose tie net
-carries it) is left out and the next attempt chooses again.
+its inputs and of its loads placed already. The clusters at the end of the
+cone choose first (w and v, which the w31 gate and its 1.0 inputs place,
+then z), then the unsolved and passes clusters, and f last, between its
+sources and the w cluster. Failed rows not zero is made without a mux2
+(nor2, inverter, nand2), since the mux2 is the role that most clusters
+need, and frame good is a mux2 with A1 left on its tie cell (A0 & !S). A
+run longer than 150 um from a gate of another cluster, or 100 um from a
+1.0 driver, gets a spare buffer beside the driver where one is free within
+half the run. The routing runs in attempts: where the router leaves a
+marker, the spare nearest to it (or the whole group whose tie net carries
+it) is left out and the next attempt chooses again.
 
 ==========  ==================  =======================================================
 Level       Spares used          Attempts
 ==========  ==================  =======================================================
-a1          38 (band only)       3; 11 spares left out after markers of attempts 1 and 2
-b1          39 (band only)       5; 21 spares left out after markers of attempts 1 to 4
+a1          40 (band only)       4; 16 spares left out after markers of attempts 1 to 3
+b1          40 (band only)       4; 19 spares left out after markers of attempts 1 to 3
 ==========  ==================  =======================================================
 
-Level a1's spares, with their roles and the nets on their pins, are in
-``build/flow/frame_good/a1/reports/spares_used.tsv``; in short:
+Both levels use the same 40 spares. Level a1's, with their roles and the
+nets on their pins, are in ``build/flow/frame_good/a1/reports/spares_used.tsv``;
+in short:
 
 =============  =========================  ==========================================================
 Gates          Spares (group, role)        Nets
@@ -75,15 +82,17 @@ u0 to u3       band 7, 17, 6, 9:           ``unsolved_columns[0..15]``; four bit
                nor2, mux2 (OR), inv, nand2 "not zero" net
 u4             band 16: nor2, mux2, inv,   the four to ``frame_good_u_nz16`` (unsolved columns
                nand2                       not zero)
-p              band 4: nor2, inv, nand2    ``passes_run[0..2]`` to ``frame_good_p_nz``
-z              band 2: mux2 (OR), nor2     ``failed_count[4]``, ``_05654_``, ``_05661_`` (the
-                                           inputs of 1.0's nor3) to ``frame_good_z_fz``
-f              band 14: nand2, mux2 (AND)  frame_good = z_fz & !(p_nz & u_nz16)
-w              band 25: nand2, inv, mux2   term_n = !(``_03564_`` & frame_good); the w31
+p              band 13: nor2, inv, nand2   ``passes_run[0..2]`` to ``frame_good_p_nz``
+z              band 3: nor2, inv, nand2    ``failed_count[4]``, ``_05654_``, ``_05661_`` (the
+                                           inputs of 1.0's nor3) to ``frame_good_z_nz`` (failed
+                                           rows not zero)
+f              band 24: nand2, mux2        frame_good = !(p_nz & u_nz16) & !z_nz
+               (A0 & !S)
+w              band 4: nand2, inv, mux2    term_n = !(``_03564_`` & frame_good); the w31
                (AND)                       gate's new A = A & term_n
-v              band 24: mux2 (OR)          the w31 gate's new B_N = trailer_dropped[15] | term
-taps           band 7, 6, 19, 16, 1, 4, 14: long runs from ``unsolved_columns[4]``,
-               buf                         ``[15]``, u3, u4, z, ``_03564_`` and f
+v              band 14: mux2 (OR)          the w31 gate's new B_N = trailer_dropped[15] | term
+taps           band 7, 6, 19, 4, 13, 16,   long runs from ``unsolved_columns[4]``, ``[15]``,
+               3, 24: buf                  u3, ``passes_run[0]``, p, u4, z and f
 =============  =========================  ==========================================================
 
 Spares used and left by region (``make check-targets-a1``, ``-b1``; both end
@@ -93,11 +102,11 @@ listed):
 ============  =====================  =====================
 Region        a1 used / left         b1 used / left
 ============  =====================  =====================
-band          38 / 314               39 / 313
+band          40 / 312               40 / 312
 key equation  0 / 880                0 / 880
 west, east    0 / 144 each           0 / 144 each
 channels      0 / 72                 0 / 72
-all           38 / 1,554             39 / 1,553
+all           40 / 1,552             40 / 1,552
 ============  =====================  =====================
 
 Nets rerouted, wire added and masks changed
@@ -114,11 +123,11 @@ the level's DEF with its release 1.0 DEF:
 Figure                        a1                          b1
 ============================  ==========================  ==========================
 COMPONENTS, PINS, SPECIALNETS  the same as 1.0             the same as 1.0
-Nets whose entry changed      84 (38 new), all on the     85 (39 new), all on the
+Nets whose entry changed      85 (40 new), all on the     85 (40 new), all on the
                               fix's list                  fix's list
-Wire added (removed)          9,121 um (50 um)            9,891 um (52 um)
-Added by layer                M1 8, M2 1,688, M3 5,049,   M1 5, M2 1,584, M3 5,669,
-                              M4 2,376 um                 M4 2,633 um
+Wire added (removed)          8,521 um (57 um)            8,569 um (55 um)
+Added by layer                M1 8, M2 1,234, M3 4,730,   M1 5, M2 1,425, M3 4,802,
+                              M4 2,549 um                 M4 2,337 um
 Masks changed                 Metal1 to Metal4, Via1 to   Metal1 to Metal4, Via1 to
                               Via3                        Via3
 Masks held                    Via4, Metal5, TopVia1,      Via4, Metal5, TopVia1,
@@ -149,62 +158,57 @@ about 29 ps under sign-off's, ``runs/timing_correlation.rst``):
 =========================  ==========  ==========  ==========  ==========
 Scene                      a1 fix      a1 worst    b1 fix      b1 worst
 =========================  ==========  ==========  ==========  ==========
-func, slow, setup          +0.116      +0.116      -0.536      -0.536
-func, slow, hold           +1.930      +0.190      +2.149      +0.172
-func, fast, setup          +4.791      +2.519      +4.547      +2.530
-func, fast, hold           +0.664      +0.030      +0.718      +0.023
-shift, slow, setup         +32.304     +1.023      +31.652     +1.034
-shift, fast, hold          +0.664      +0.030      +0.718      +0.023
+func, slow, setup          +0.302      +0.165      +0.218      +0.192
+func, slow, hold           +1.572      +0.189      +1.552      +0.171
+func, fast, setup          +4.833      +2.519      +4.801      +2.530
+func, fast, hold           +0.540      +0.029      +0.521      +0.023
+shift, slow, setup         +32.490     +1.018      +32.406     +1.030
+shift, fast, hold          +0.540      +0.029      +0.521      +0.023
 =========================  ==========  ==========  ==========  ==========
 
-Level a1: the fix's path from the unsolved-column registers through u, u4,
-f and w to the entries is the level's worst setup path in the flow's timing
-(+0.116 ns against 1.0's +0.165 ns); no transition, capacitance or fanout
-limit is missed.
+At both levels the fix's worst path runs from the unsolved-column registers
+through the u3, u4, f and w clusters to the entries, and is not the level's
+worst in any scene; no transition, capacitance or fanout limit is missed
+(revision B's 0.75 ns data transition limit included).
 
-Level b1 misses in the flow's timing: setup by 0.536 ns on the same path and
-the 0.75 ns data transition limit on 15 pins, the worst 2.10 ns on
-``_03564_`` (its ``sg13g2_nor3_1`` driver now reaches the w cluster). The
-cause is the place of the w and v clusters: on revision B's band the
-attempts left out the mux2 spares of groups 2, 3, 5, 14, 15, 23 and 25, so w
-and v sit in groups 24 and 26, about 350 um north of the w31 gate they feed,
-with the z and f clusters in groups 12 and 13.
-
-Variants of the spare choice tried and not taken (flow timing, same
+Spare choices tried before this one and not taken (flow timing, same
 routing scheme; the layouts are not kept):
 
+- The clusters placed in the order u0 to u3, u4, p, z, f, w, v, with a
+  mux2 in the z cluster and taps from 200 um (the layouts of commit
+  2ba4d14): a1 setup +0.116 ns, the fix's path the level's worst; b1 setup
+  -0.536 ns and the 0.75 ns transition limit missed on 15 pins (2.10 ns on
+  ``_03564_``), since on revision B's band the attempts left out the mux2
+  spares near the w31 gate and the w and v clusters sat about 350 um north
+  of it. That a1 layout was signed off (below) and is replaced.
 - Mux-free t, w and v clusters (nand2 and inverter pairs): a1 setup -0.827 ns.
 - Each gate the nearest free spare of its role to its cluster's mean place:
   a1 -3.206 ns, b1 -2.627 ns.
-- The w and v clusters (and then also z) placed before the others: a1 setup
-  +0.165 ns (the fix's paths +0.375 ns) with one transition miss of 0.02 ns
-  on ``_05661_`` (1.22 ns), b1 setup +0.192 ns (fix +0.294 ns) with
-  transition misses up to 1.28 ns on ``_05661_`` against 0.75 ns.
-
-The last is the next step for b1: with ``_05661_`` given a tap or its z
-cluster kept beside the nor3 that it feeds, it would meet both bars in the
-flow's timing.
+- w, v and z placed first with z's mux2 kept and taps from 200 um: a1
+  +0.165 ns with ``_05661_`` at 1.22 ns (1.2 ns limit), b1 +0.192 ns with
+  ``_05661_`` at 1.28 ns and z's output at 0.87 ns (0.75 ns limit). Making
+  z without a mux2 let it take the group beside its drivers, and taps from
+  150 um took the long runs out.
+- A keep-out round the ports' paths, to keep the fix's wire away from the
+  output registers' nets (see the views below), as routing obstructions and
+  as widened copies of those nets' held wires: the router counted each
+  overlap with a held wire as a short (about 27,000 to 40,000 markers in
+  the first attempt), so neither can serve.
 
 Sign-off
 --------
 
-Whole sign-offs, one at a time with the machine to themselves, with
-``--record`` (``runs/signoff.csv``):
+Sign-off's slack, electrical and frozen groups on level b1's layout of
+this record (``--only``, at commit 95e58b1): frozen passes; slack and
+electrical find nothing failing, with setup +0.221 ns and hold +0.021 ns,
+equal to release 1.0 B's; they fail only on the two rows that
+``signoff/pending`` then held for b1's earlier layout, which were removed.
 
-- rs_frame_dec-a1, at commit 72eb72a on the layout of the figures above
-  (DEF SHA-256 661e2b78...):
-  ``SIGNOFF PASS rs_frame_dec-a1: 30 passed; not applicable: rebuilt,
-  levels, faults, record``. frozen passes against release 1.0's DEF with
-  ``base_layers``, ports, pins, pin order, outline, clock tree and the held
-  masks; cells added, moved, removed and resized are 0; sign-off counts 84
-  nets rerouted, the fix's list. equiv (against the 1.1 netlist) and rtl
-  (against the patched RTL) pass, and so do bench, coverage (lines 99.8%,
-  branches 99.2%) and mutants (96.7%).
-- rs_frame_dec-b1: no whole run. Sign-off's slack, electrical and frozen
-  groups on its layout: frozen passes; slack fails, setup -0.466 ns (2
-  endpoints, unsolved_columns[15] to entries[6][37]); electrical fails, 15
-  pins over 0.75 ns at the slow corner, worst 2.11 ns. Its misses in the
-  flow's timing are above, and the misses stand in ``signoff/pending``.
+Earlier layout of level a1 (that of commit 2ba4d14's scripts, DEF SHA-256
+661e2b78..., replaced by this record's): whole sign-off with ``--record`` at
+commit 72eb72a, ``SIGNOFF PASS rs_frame_dec-a1: 30 passed; not applicable:
+rebuilt, levels, faults, record``, 84 nets rerouted, 0 cells added or
+moved, setup +0.194 ns, hold +0.029 ns.
 
 Before and after, level a1 against release 1.0's revision A (sign-off
 figures; release 1.0 from the release run at 2c15f9c):
@@ -237,25 +241,28 @@ Hand-off views of the new levels against release 1.0
 ----------------------------------------------------
 
 ``make views-a1 views-b1`` (``eco/views_1_1.mk``) wrote the views of both
-levels from the layouts of this record; ``check-lef``, ``check-spef``,
-``check-netlist`` and ``check-liberty`` in their ``-a1`` and ``-b1`` forms
-all pass (Liberty within 0.8 ps of flat timing). ``make compare-views-1-1``
+levels from the layouts of this record. ``make compare-views-1-1``
 (``eco/compare_views.py``; tolerance 0.010 ns on each Liberty value and
 mean insertion delay, derived in the script from the chip's +0.061 ns port
-hold; its damaged copies fail, ``make test-compare-views-1-1``, 17 cases)
-**fails at both levels**:
+hold; its damaged copies fail, ``make test-compare-views-1-1``, 17 cases),
+run on them after ``make views views-b insertion-delay`` had made release
+1.0's, **fails at both levels**:
 
 - LEF: outline and pins are 1.0's; the Metal4 obstructions grow by
-  1,361 um2 (a1) and 592 um2 (b1) in the band, from the fix's Metal4 wire.
+  1,058 um2 (a1) and 950 um2 (b1), within x 1,296 to 1,800 um and y 22 to
+  138 um of the band, from the fix's Metal4 wire.
 - Insertion delay: every mean within 0.001 ns of 1.0's at every corner.
-- Liberty: the clock-to-output arcs of ``out_data[0]``, ``[4]``, ``[8]``,
-  ``[10]`` and ``[14]`` are slower by up to 59 ps (a1, slow) and 35 ps (b1,
-  slow): no port net changed, but the output registers' Q nets gained
-  coupling from the fix's new wires (6.6 fF from ``unsolved_columns[12]`` on
-  ``out_data[8]``'s in a1). Setup and hold arcs move by under 1 ps. b1's
-  model gives core_clk a minimum period of 8.228 ns at the slow corner,
-  above 7.692 ns, from the same paths as its setup miss.
+- Liberty: clock-to-output arcs of ``out_data`` bits are slower than 1.0's
+  by more than 0.010 ns: a1 at the slow corner ``out_data[0]``, ``[4]``,
+  ``[8]``, ``[10]`` and ``[14]``, at most +0.060 ns (typical +0.032 ns,
+  fast +0.017 ns); b1 ``out_data[0]``, ``[4]`` and ``[8]``, at most
+  +0.060 ns (+0.032, +0.017 ns). No port net changed: the output registers'
+  nets, which run east along the band at y 77 to 100 um, gained coupling
+  from the fix's long runs there (the unsolved-column tap to the u3
+  cluster among them). Setup and hold arcs and the core_clk minimum period
+  (7.527 ns a1, 7.500 ns b1) equal 1.0's.
 
-So the 1.1 views are not a drop-in for 1.0's: a chip takes the 1.1 LEF and
-Liberty, or the fix's route beside the output registers changes. This is
+The east outputs keep +1.593 ns of their 3.85 ns budget in release 1.0's
+sign-off, so 60 ps is inside the chip's budget; but the 1.1 views are not a
+drop-in for 1.0's, and a chip must take the 1.1 LEF and Liberty. This is
 listed as a miss; the comparison is not in CI.
