@@ -275,16 +275,54 @@ B), made by ``make metal-fix-a1`` and ``make metal-fix-b1``
   release 1.0's; sign-off's frozen check holds them, with fill and taps.
 - Masks changed: Metal1 to Metal4 and Via1 to Via3 at both levels. Via4,
   Metal5, TopVia1, TopMetal1 and every supply shape are release 1.0's.
-- Spares used: 38 at a1 and 39 at b1, all in the band region; left: 1,554
-  and 1,553 (314 and 313 of them in the band, 880 in the key-equation
+- Spares used: 40 at each level, all in the band region, the same 40 at
+  both; left: 1,552 at each (312 in the band, 880 in the key-equation
   fences, 144 on each side, 72 in the channels). ``make check-targets-a1``
   and ``-b1`` give the table by region and role.
 - The fix's nets are routed with every other net held; no clock net and no
-  port's net is among them. The insertion delay and the Liberty port arcs
-  of the new levels are compared with release 1.0's by the 1.1 view checks;
-  their figures are not yet recorded here.
-- Level b1 misses setup and the 0.75 ns transition limit in the flow's
-  timing (``runs/metal_fix.rst``); release 1.1 is not signed off.
+  port's net is among them.
+- Insertion delay (``make compare-views-1-1``, tolerance 0.010 ns on each
+  mean): every clock's mean insertion delay at every corner is within
+  0.001 ns of release 1.0's, at both levels.
+- Port arcs (the same comparison, every Liberty value): the setup and hold
+  arcs and the core_clk minimum period are release 1.0's; the
+  clock-to-output arcs of ``out_data[0]``, ``[4]`` and ``[8]`` (both levels)
+  and ``[10]`` and ``[14]`` (a1) are slower, at most +0.060 ns at the slow
+  corner, +0.032 ns typical and +0.017 ns fast, from coupling of the fix's
+  wires onto the output registers' nets. The east outputs kept +1.593 ns of
+  their 3.85 ns budget in release 1.0's sign-off. The chip must take the 1.1
+  Liberty.
+- LEF: outline and pins are release 1.0's; the Metal4 obstructions cover
+  1,058 um2 (a1) and 950 um2 (b1) more, in the band between x 1,296 and
+  1,800 um and y 22 to 138 um, where the fix's Metal4 wire runs. The chip
+  must take the 1.1 LEF.
+
+The hand-off views of the two levels (``make views-a1``, ``make views-b1``;
+files under ``build/flow/frame_good/a1/`` and ``b1/``):
+
+=====================  ==========================================  ======================  =====================  ==============================================
+View                   File                                        Corner or mode          Built by               Checked by
+=====================  ==========================================  ======================  =====================  ==============================================
+Routed database        ``7_1_metal_fix.odb`` and ``.def``          n/a                     ``make metal-fix-a1``, whole sign-off (``make signoff-a1``,
+                                                                                           ``metal-fix-b1``       ``signoff-b1``), frozen against release 1.0
+GDS                    ``rs_frame_dec.gds``                        n/a                     ``make gds-a1``,       sign-off's drc and lvs
+                                                                                           ``gds-b1``
+Layout netlist         ``views/rs_frame_dec.v``                    n/a                     ``make views-a1``,     ``make check-netlist-a1``, ``-b1``
+                                                                                           ``views-b1``
+LEF abstract           ``views/rs_frame_dec.lef``                  n/a                     as above               ``make check-lef-a1``, ``-b1``; against 1.0:
+                                                                                                                  ``make compare-views-1-1``
+Liberty                ``views/rs_frame_dec_slow.lib``,            slow, typical, fast     as above               ``make check-liberty-a1``, ``-b1``; against
+                       ``_typ.lib``, ``_fast.lib``                                                                1.0: ``make compare-views-1-1``
+SPEF                   ``views/rs_frame_dec_slow.spef``,           slow, typical, fast     as above               ``make check-spef-a1``, ``-b1``
+                       ``_typ.spef``, ``_fast.spef``
+SDC                    ``views/rs_frame_dec_func.sdc``,            func, shift_bcast,      as above               ``make check-netlist-a1``, ``-b1``
+                       ``_shift_bcast.sdc``,                       shift_serial
+                       ``_shift_serial.sdc``
+=====================  ==========================================  ======================  =====================  ==============================================
+
+Each check is release 1.0's, read on the level's files. ``make
+check-views-1-1`` runs them all; they pass at both levels on the layouts of
+``runs/metal_fix.rst``.
 
 Known weaknesses that bear on integration
 -----------------------------------------

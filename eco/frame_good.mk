@@ -104,3 +104,9 @@ frame-good-bench-bad-trailer: frame-good-sources $(FRAME_GOOD)/rtl/out_unit.sv
 	grep -q 'trailer word 0 bits 30:27 are 1000, not 0000' $(FRAME_GOOD_BAD)/logs/frame_good_corrected.log
 	grep -q '^BENCH FAIL' $(FRAME_GOOD_BAD)/logs/frame_good_corrected.log
 	@echo "frame_good_corrected: fails on bits 30:27 of trailer word 0 with bit 30 set, as required"
+
+# the proofs of the four mutants that the bench cannot see
+# (tests/mutants/mutants.mk), on the patched RTL
+.PHONY: mutant-proofs-1-1
+mutant-proofs-1-1: $(FRAME_GOOD)/rtl/out_unit.sv
+	$(MAKE) --no-print-directory mutant-proofs MUTANT_RTL_ROOT=$(FRAME_GOOD)/rtl MUTANT_PROOFS=$(CHECKS)/mutants_1_1

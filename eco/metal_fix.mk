@@ -90,3 +90,33 @@ signoff-a1: $(LEVEL_A1)/rs_frame_dec.gds frame-good-sources $(FRAME_GOOD)/synth/
 	signoff run signoff/rs_frame_dec_a1.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/rs_frame_dec-a1
 signoff-b1: $(LEVEL_B1)/rs_frame_dec.gds frame-good-sources $(FRAME_GOOD)/synth/synth.v
 	signoff run signoff/rs_frame_dec_b1.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/rs_frame_dec-b1
+
+# The own checks of release 1.0 on the two levels, each in a folder of its
+# own under $(CHECKS): the patched RTL against 1.1's synthesised netlist and
+# a1's layout netlist against that (equivalence-a1), b1's layout netlist
+# against a1's, register by register (equivalence-b1), and the scan flush
+# of each level's layout netlist (scan-flush-a1, scan-flush-b1).
+.PHONY: equivalence-a1 equivalence-b1 scan-flush-a1 scan-flush-b1
+equivalence-a1: $(LEVEL_A1)/7_1_metal_fix.odb $(FRAME_GOOD)/synth/synth.v $(FRAME_GOOD)/rtl/out_unit.sv
+	$(MAKE) --no-print-directory equivalence CHECKS=$(CHECKS)/level_a1 LAST_DATABASE=$(LEVEL_A1)/7_1_metal_fix.odb \
+	  SYNTH_NETLIST=$(FRAME_GOOD)/synth/synth.v STAGES=$(FRAME_GOOD)/synth/stages RTL="$(FRAME_GOOD_RTL)"
+equivalence-b1: $(LEVEL_A1)/7_1_metal_fix.odb $(LEVEL_B1)/7_1_metal_fix.odb
+	$(MAKE) --no-print-directory equivalence-b REVISION_B_CHECKS=$(CHECKS)/level_b1 \
+	  EQUIVALENCE_B_A=$(LEVEL_A1)/7_1_metal_fix.odb EQUIVALENCE_B_B=$(LEVEL_B1)/7_1_metal_fix.odb
+scan-flush-a1: $(LEVEL_A1)/7_1_metal_fix.odb
+	$(MAKE) --no-print-directory scan-flush CHECKS=$(CHECKS)/level_a1 LAST_DATABASE=$(LEVEL_A1)/7_1_metal_fix.odb
+scan-flush-b1: $(LEVEL_B1)/7_1_metal_fix.odb
+	$(MAKE) --no-print-directory scan-flush CHECKS=$(CHECKS)/level_b1 LAST_DATABASE=$(LEVEL_B1)/7_1_metal_fix.odb
+
+# Release 1.0's layouts, rebuilt from this checkout, against the SHA-256
+# sums of the DEFs of release 1.0 (commit 2c15f9c), from which both levels
+# start
+RELEASE_1_0_A_SHA256 ?= 95dad433eb1a751d85704a01b74bfeb055d958a64f321b2ddb1425df1a4f50ba
+RELEASE_1_0_B_SHA256 ?= 3a936d4960d08763ce25f91833812414a88074d25e9c959d729447f4c115a37a
+.PHONY: checksums-1-0 hold-area-b1
+checksums-1-0: $(BUILD)/5_4_eco.odb $(REVISION_B_FINAL).odb
+	printf '%s  %s\n' $(RELEASE_1_0_A_SHA256) $(BUILD)/5_4_eco.def $(RELEASE_1_0_B_SHA256) $(REVISION_B_FINAL).def | sha256sum -c
+
+# revision B's hold cells against revision A's, between the two levels
+hold-area-b1: $(LEVEL_A1)/7_1_metal_fix.odb $(LEVEL_B1)/7_1_metal_fix.odb
+	python3 eco/hold_area.py $(LEVEL_A1)/7_1_metal_fix.def $(LEVEL_B1)/7_1_metal_fix.def

@@ -54,12 +54,16 @@ $(REVISION_B)/images/route.png: $(REVISION_B_FINAL).odb flow/image.tcl
 # the area of the hold cells that revision B added
 REVISION_B_CHECKS = $(CHECKS)/revision_b
 .PHONY: equivalence-b hold-area-b clock-cells-b
-equivalence-b: $(REVISION_B_FINAL).odb $(BUILD)/5_4_eco.odb
+# (EQUIVALENCE_B_A and EQUIVALENCE_B_B name the two databases, so that the
+# levels of a later metal fix pair the same way: equivalence-b1)
+EQUIVALENCE_B_A ?= $(BUILD)/5_4_eco.odb
+EQUIVALENCE_B_B ?= $(REVISION_B_FINAL).odb
+equivalence-b: $(EQUIVALENCE_B_B) $(EQUIVALENCE_B_A)
 	rm -rf $(REVISION_B_CHECKS)/equivalence
 	mkdir -p $(REVISION_B_CHECKS)/equivalence/in
-	DATABASE=$(BUILD)/5_4_eco.odb NETLIST=$(REVISION_B_CHECKS)/equivalence/in/revision_a.v \
+	DATABASE=$(EQUIVALENCE_B_A) NETLIST=$(REVISION_B_CHECKS)/equivalence/in/revision_a.v \
 	  $(call layout,flow/write_netlist.tcl,$(REVISION_B_CHECKS)/netlist_a.log)
-	DATABASE=$(REVISION_B_FINAL).odb NETLIST=$(REVISION_B_CHECKS)/equivalence/in/revision_b.v \
+	DATABASE=$(EQUIVALENCE_B_B) NETLIST=$(REVISION_B_CHECKS)/equivalence/in/revision_b.v \
 	  $(call layout,flow/write_netlist.tcl,$(REVISION_B_CHECKS)/netlist_b.log)
 	cp $(EQUIVALENCE_LIBERTY) $(REVISION_B_CHECKS)/equivalence/in/
 	cd $$(realpath $(REVISION_B_CHECKS)/equivalence) && $(EQUIVALENCE) $(CURDIR)/$(EQUIVALENCE_REVISION_B_JOB) > run.log 2>&1; \

@@ -53,8 +53,11 @@ step revision_b_hold_area make hold-area-b
 # release 1.1, the frame-good flag: the patched sources and benches (the
 # new cases fail on the 1.0 RTL where they expect the flag set), the two
 # synthesised netlists compared, sign-off's source groups on the patched
-# design, the metal fix on both revisions' release 1.0 databases, and the
-# spare-cell accounting with its damaged inputs
+# design, release 1.0's layouts against their release checksums, the metal
+# fix on both revisions' release 1.0 databases, the spare-cell accounting
+# with its damaged inputs, the levels' equivalence (patched RTL to a1's
+# layout netlist, b1's to a1's), b1's hold-cell area, and the scan flush of
+# both levels' layout netlists
 step frame_good_sources make frame-good-sources
 step frame_good_model make frame-good-model
 step frame_good_bench make frame-good-bench
@@ -63,10 +66,13 @@ step frame_good_bench_1p0 make frame-good-bench-1p0
 step frame_good_bad_trailer make frame-good-bench-bad-trailer
 step frame_good_compare make frame-good-compare
 step signoff_sources_1_1 make signoff-sources-1-1
+step checksums_1_0 make checksums-1-0
 step metal_fix_a1 make metal-fix-a1 gds-a1
 step metal_fix_b1 make metal-fix-b1 gds-b1
 step targets_1_1 make check-targets-a1 check-targets-b1
 step targets_test make test-check-targets
+step equivalence_1_1 make equivalence-a1 equivalence-b1 hold-area-b1
+step scan_flush_1_1 make scan-flush-a1 scan-flush-b1
 
 # hand-off views of both revisions, each read back by its check, and the
 # checks' damaged copies, which must fail

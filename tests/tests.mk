@@ -31,13 +31,13 @@ ci-flow: eco
 ci:
 	tests/ci.sh
 
-# The release run: both revisions from this checkout to GDS and hand-off
-# views, the whole sign-off of each with the release bars (nothing may be
-# open; figures within 2% of runs/signoff.csv, which a release may not
-# write), one after the other, and then every check of the
-# project's own. It runs for hours and outside CI. Every step runs, each
-# with its wall time and peak memory in $(RELEASE_STEPS)/steps.tsv, and the
-# target fails if any of them failed.
+# The release run of release 1.0 (make signoff-1-0): both revisions from
+# this checkout to GDS and hand-off views, the whole sign-off of each with
+# the release bars (nothing may be open; figures within 2% of
+# runs/signoff.csv, which a release may not write), one after the other, and
+# then every check of the project's own. It runs for hours and outside CI.
+# Every step runs, each with its wall time and peak memory in
+# $(RELEASE_STEPS)/steps.tsv, and the target fails if any of them failed.
 SIGNOFF_CORES ?= 6
 RELEASE_STEPS = $(SIGNOFF_OUT)/release
 RELEASE_CHECKS = scan-flush check-targets clock-report equivalence \
@@ -45,12 +45,37 @@ RELEASE_CHECKS = scan-flush check-targets clock-report equivalence \
   check-lef check-lef-b check-spef check-spef-b check-liberty check-liberty-b \
   check-netlist check-netlist-b test-view-checks insertion-delay timing-compare \
   mutant-proofs
-.PHONY: signoff-a signoff-b
-signoff:
+.PHONY: signoff-a signoff-b signoff-1-0
+signoff-1-0:
 	rm -rf $(RELEASE_STEPS)
 	status=0; \
 	for step in test eco gds eco-b gds-b views views-b signoff-a signoff-b $(RELEASE_CHECKS); do \
 	  tools/timed_step.sh $(RELEASE_STEPS) $$step $(MAKE) $$step || status=1; \
+	done; \
+	cat $(RELEASE_STEPS)/steps.tsv; exit $$status
+
+# The release run of release 1.1 (make signoff): release 1.0's tests and the
+# patched sources' tests; both revisions' release 1.0 layouts rebuilt from
+# this checkout, their DEFs checked against release 1.0's SHA-256 sums; the
+# two netlists compared; the metal fix on each, to GDS and hand-off views
+# (release 1.0's views too, for the comparison); the whole sign-offs of
+# levels a1 and b1, one after the other, with the release bars; then every
+# own check on the two levels. Every step runs, each timed as above, and the
+# target fails if any of them failed.
+RELEASE_1_1_TESTS = test frame-good-sources frame-good-model frame-good-bench frame-good-units \
+  frame-good-bench-1p0 frame-good-bench-bad-trailer
+RELEASE_1_1_BUILD = eco eco-b checksums-1-0 frame-good-compare metal-fix-a1 gds-a1 metal-fix-b1 gds-b1 \
+  views views-b views-a1 views-b1
+RELEASE_1_1_CHECKS = scan-flush-a1 scan-flush-b1 check-targets-a1 check-targets-b1 test-check-targets \
+  equivalence-a1 equivalence-b1 hold-area-b1 \
+  check-lef-a1 check-lef-b1 check-spef-a1 check-spef-b1 check-liberty-a1 check-liberty-b1 \
+  check-netlist-a1 check-netlist-b1 test-view-checks insertion-delay compare-views-1-1 \
+  test-compare-views-1-1 mutant-proofs-1-1
+signoff:
+	rm -rf $(RELEASE_STEPS)
+	status=0; \
+	for step in $(RELEASE_1_1_TESTS) $(RELEASE_1_1_BUILD) signoff-a1 signoff-b1 $(RELEASE_1_1_CHECKS); do \
+	  tools/timed_step.sh $(RELEASE_STEPS) $$step $(MAKE) $$step SIGNOFF_BARS=--release || status=1; \
 	done; \
 	cat $(RELEASE_STEPS)/steps.tsv; exit $$status
 

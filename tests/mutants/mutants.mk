@@ -6,12 +6,14 @@
 MUTANT_PROOFS = $(CHECKS)/mutants
 MUTANT_PROOF_NAMES ?=
 FORMAL_BUDGET ?= 900
+MUTANT_RTL_ROOT ?= rtl
 
 .PHONY: mutant-proofs
 mutant-proofs:
 	mkdir -p $(MUTANT_PROOFS)
-	REFERENCE='$(call reference,@TOP@,$(EQUIVALENCE_LIBERTY),,@OUT@,@FILES@)' \
+	RTL_ROOT=$(MUTANT_RTL_ROOT) REFERENCE='$(call reference,@TOP@,$(EQUIVALENCE_LIBERTY),,@OUT@,@FILES@)' \
 	  EQUIVALENCE='$(EQUIVALENCE)' JOB=tools/eqcheck_mutant.yaml \
 	  LIBERTY='$(EQUIVALENCE_LIBERTY)' WORK=$(MUTANT_PROOFS) FORMAL_BUDGET=$(FORMAL_BUDGET) \
 	  tests/mutants/prove.sh $(MUTANT_PROOF_NAMES) > $(MUTANT_PROOFS)/prove.log 2>&1; \
 	  status=$$?; grep -e '^mutant proof' -e '^findings' $(MUTANT_PROOFS)/prove.log; exit $$status
+

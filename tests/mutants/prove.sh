@@ -5,11 +5,13 @@
 # Environment: REFERENCE (command with @TOP@, @OUT@ and @FILES@), EQUIVALENCE
 # (checker command taking a job file), JOB (job file), LIBERTY (cell and macro
 # Liberty files), WORK (build folder), FORMAL_BUDGET (seconds for each model
-# check, 900 by default). mutants.mk sets them.
+# check, 900 by default), RTL_ROOT (the RTL folder, rtl/ by default; a
+# patched copy for a later release). mutants.mk sets them.
 set -euo pipefail
 
 root=$(pwd)
 here=$root/tests/mutants
+rtl_root=$(realpath "${RTL_ROOT:-$root/rtl}")
 : "${REFERENCE:?}" "${EQUIVALENCE:?}" "${JOB:?}" "${LIBERTY:?}" "${WORK:?}"
 JOB=$(realpath "$JOB")
 # The model checks run inside each proof's folder, so the folder is named
@@ -64,8 +66,8 @@ run() {
   local dir=$WORK/$name
   rm -rf "$dir"
   mkdir -p "$dir/in" "$dir/golden" "$dir/candidate"
-  cp -r "$root/rtl" "$dir/golden/rtl"
-  cp -r "$root/rtl" "$dir/candidate/rtl"
+  cp -r "$rtl_root" "$dir/golden/rtl"
+  cp -r "$rtl_root" "$dir/candidate/rtl"
   for side in golden candidate; do
     cp "$here"/*.sv "$dir/$side/"
   done
@@ -119,8 +121,8 @@ formal() {
   local dir=$WORK/$name
   rm -rf "$dir"
   mkdir -p "$dir"
-  cp -r "$root/rtl" "$dir/golden"
-  cp -r "$root/rtl" "$dir/mutant"
+  cp -r "$rtl_root" "$dir/golden"
+  cp -r "$rtl_root" "$dir/mutant"
   if [[ $patch != none ]]; then
     patch -s -p2 -d "$dir/mutant" < "$here/$patch"
   fi
@@ -220,7 +222,7 @@ cone() {
   local dir=$WORK/$name
   rm -rf "$dir"
   mkdir -p "$dir"
-  cp -r "$root/rtl" "$dir/rtl"
+  cp -r "$rtl_root" "$dir/rtl"
   reference "$dir" rs_frame_dec design.v $rtl_files || { echo "mutant proof $name: exit 2, no reference"; return 1; }
   {
     for library in $LIBERTY; do
