@@ -210,6 +210,27 @@ commit 72eb72a, ``SIGNOFF PASS rs_frame_dec-a1: 30 passed; not applicable:
 rebuilt, levels, faults, record``, 84 nets rerouted, 0 cells added or
 moved, setup +0.194 ns, hold +0.029 ns.
 
+Own checks on the two levels
+----------------------------
+
+Run at commit add191e on the layouts of this record, each on its own:
+
+- ``make equivalence-a1``: the patched RTL against 1.1's synthesised
+  netlist, then a1's layout netlist against that, register by register:
+  both EQUIVALENT.
+- ``make equivalence-b1``: b1's layout netlist against a1's, register by
+  register, scan included: EQUIVALENT.
+- ``make scan-flush-a1``, ``scan-flush-b1``: SCAN FLUSH PASS on both layout
+  netlists (16 chains, 15,045 scan flip-flops).
+- ``make hold-area-b1``: b1 against a1, 139 hold cells of B's ECO, 0.047%
+  of the cell area; every hold cell 0.900%; against 2%.
+- ``make check-targets-a1``, ``-b1``: TARGETS PASS; ``make
+  test-check-targets``: 21 of 21 cases as expected.
+- ``make mutant-proofs-1-1``: the proofs of mutants 22, 97, 102 and 107 on
+  the patched RTL, with their cases that must fail: 0 failed.
+- ``make checksums-1-0``: both rebuilt release 1.0 DEFs carry release 1.0's
+  SHA-256 sums; with one sum changed by a digit it fails.
+
 Before and after, level a1 against release 1.0's revision A (sign-off
 figures; release 1.0 from the release run at 2c15f9c):
 
