@@ -35,10 +35,18 @@ Layout
 ~~~~~~
 
 - Levels ``rs_frame_dec-a1`` and ``rs_frame_dec-b1``: revision A's and
-  revision B's release 1.0 databases with the fix made from 38 and 39 spare
-  cells by one script (``eco/metal_fix.tcl``, ``eco/metal_route.tcl``);
+  revision B's release 1.0 databases with the fix made from the same 40
+  spare cells by one script (``eco/metal_fix.tcl``, ``eco/metal_route.tcl``);
   only the fix's nets are routed, on Metal1 to Metal4, with every other net
   held; Via4 and above are unchanged.
+- The LEF's Metal4 obstructions grow by about 1,000 um2 in the band, and
+  five ``out_data`` clock-to-output arcs are up to 60 ps slower at the slow
+  corner (coupling from the fix's wires): the 1.1 LEF and Liberty replace
+  1.0's (``doc/integration.rst``).
+- New checks of the two levels: ``make equivalence-a1``, ``equivalence-b1``,
+  ``scan-flush-a1``, ``scan-flush-b1``, ``hold-area-b1``,
+  ``mutant-proofs-1-1`` and ``checksums-1-0``; ``make signoff`` is now the
+  release run of 1.1, and release 1.0's is ``make signoff-1-0``.
 - ``make check-targets`` counts spare cells used and left by region and
   accepts a used spare only as the fix's list names it; it now also judges
   routed databases (fillers left out of utilisation, scan trace through

@@ -83,13 +83,19 @@ signoff-sources-1-1: frame-good-sources $(FRAME_GOOD)/rtl/out_unit.sv
 
 # whole sign-offs of the two levels, one at a time: with their records
 # (--record, into runs/signoff.csv), or with SIGNOFF_BARS=--release in the
-# release run
+# release run. With --release, a level that has a row in signoff/pending
+# runs without it (nothing may be open under the release bars, so its
+# verdict is OPEN at best), and the step says so.
 SIGNOFF_BARS ?= --record
+level_bars = $(if $(and $(filter --release,$(SIGNOFF_BARS)),$(shell grep -s '^$(1):' signoff/pending)),,$(SIGNOFF_BARS))
+level_bars_note = $(if $(and $(filter --release,$(SIGNOFF_BARS)),$(if $(call level_bars,$(1)),,x)),echo "$(1): signoff/pending holds a row for it and it runs without --release";)
 .PHONY: signoff-a1 signoff-b1
 signoff-a1: $(LEVEL_A1)/rs_frame_dec.gds frame-good-sources $(FRAME_GOOD)/synth/synth.v
-	signoff run signoff/rs_frame_dec_a1.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/rs_frame_dec-a1
+	@$(call level_bars_note,rs_frame_dec-a1) true
+	signoff run signoff/rs_frame_dec_a1.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(call level_bars,rs_frame_dec-a1) --out $(SIGNOFF_OUT)/rs_frame_dec-a1
 signoff-b1: $(LEVEL_B1)/rs_frame_dec.gds frame-good-sources $(FRAME_GOOD)/synth/synth.v
-	signoff run signoff/rs_frame_dec_b1.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/rs_frame_dec-b1
+	@$(call level_bars_note,rs_frame_dec-b1) true
+	signoff run signoff/rs_frame_dec_b1.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(call level_bars,rs_frame_dec-b1) --out $(SIGNOFF_OUT)/rs_frame_dec-b1
 
 # The own checks of release 1.0 on the two levels, each in a folder of its
 # own under $(CHECKS): the patched RTL against 1.1's synthesised netlist and

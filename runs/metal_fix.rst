@@ -204,11 +204,37 @@ electrical find nothing failing, with setup +0.221 ns and hold +0.021 ns,
 equal to release 1.0 B's; they fail only on the two rows that
 ``signoff/pending`` then held for b1's earlier layout, which were removed.
 
+Whole sign-off of rs_frame_dec-b1 with ``--record`` at commit 8c5168e, the
+machine to itself (59 min, ``-j 6``): ``SIGNOFF FAIL rs_frame_dec-b1 (not
+signed off): 29 passed; failed: rtl; not applicable: rebuilt, levels,
+faults, record``. frozen passes against release 1.0 B's DEF; setup
++0.221 ns, hold +0.021 ns, 120.09 mW, wire 15.04 m (``runs/signoff.csv``).
+rtl fails on its registers item: it finds no partner for 33 registers of
+the patched RTL (bits of the trial engines' ``result_bytes``, which
+synthesis merged with the Chien-Forney list bytes that the netlist keeps),
+so the 31 write-back list registers that they feed count as differing.
+The netlist's registers are release 1.0 B's, which rtl paired in release
+1.0's run, and they pair one to one in sign-off's equiv and in ``make
+equivalence-a1`` and ``make equivalence-b1`` (both EQUIVALENT, below),
+which stand in. The item stands in ``signoff/pending`` with a reason that
+starts 'tool:'. Not tried for lack of time: a ``[[retimed]]`` entry for
+those 33 registers, which would leave what they feed to rtl's random
+cycles.
+
+Whole sign-off of the new layout of rs_frame_dec-a1 with ``--record``: two
+runs at ``-j 8`` (at 8c5168e's parent commits) were stopped by the
+kernel's out-of-memory killer, at 25 and 31 minutes, with every group that
+had ended passing (frozen, slack, electrical, equiv, power and coverage
+among them); the first had a mutant proof beside it, the second nothing.
+Sign-off now runs at ``-j 4`` (``SIGNOFF_CORES``). The new layout's whole
+sign-off is that of the release run.
+
 Earlier layout of level a1 (that of commit 2ba4d14's scripts, DEF SHA-256
 661e2b78..., replaced by this record's): whole sign-off with ``--record`` at
 commit 72eb72a, ``SIGNOFF PASS rs_frame_dec-a1: 30 passed; not applicable:
 rebuilt, levels, faults, record``, 84 nets rerouted, 0 cells added or
-moved, setup +0.194 ns, hold +0.029 ns.
+moved, setup +0.194 ns, hold +0.029 ns. Its figures are level a1's rows in
+``runs/signoff.csv``.
 
 Own checks on the two levels
 ----------------------------

@@ -43,6 +43,7 @@ whole sign-off a1: PASS            72eb72a   sign-off        +0.194   0       +0
 metal fix 1.1, a1 (flow)          95e58b1   metal fix       +0.165   0       +0.029  --        0            ``metal_fix.rst``
 metal fix 1.1, b1 (flow)          95e58b1   metal fix       +0.192   0       +0.023  --        0            ``metal_fix.rst``
 b1 slack, electrical, frozen      95e58b1   sign-off        +0.221   0       +0.021  --        --           ``metal_fix.rst``
+whole sign-off b1: rtl open       8c5168e   sign-off        +0.221   0       +0.021  --        --           ``metal_fix.rst``
 =================================  ========  ==============  =======  ======  ======  ========  ===========  ==========================
 
 Records: ``trial_synthesis.rst``, ``placement_first.rst``, ``layout_checks.rst``, ``route_first.rst``,

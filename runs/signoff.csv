@@ -41,3 +41,17 @@ rs_frame_dec-b,setup_slack_ns,0.220536
 rs_frame_dec-b,synth_cells,157441
 rs_frame_dec-b,timed_endpoints,148079
 rs_frame_dec-b,wire_length_um,1.50332e+07
+rs_frame_dec-b1,bench_frame_cycles,131773
+rs_frame_dec-b1,cell_area_um2,2.858e+06
+rs_frame_dec-b1,core_area_um2,7.13551e+06
+rs_frame_dec-b1,die_area_um2,7.24387e+06
+rs_frame_dec-b1,excepted_endpoints,30376
+rs_frame_dec-b1,exceptions,21
+rs_frame_dec-b1,hold_slack_ns,0.020601
+rs_frame_dec-b1,max_delays_ns,7.692
+rs_frame_dec-b1,period_ns,7.692
+rs_frame_dec-b1,power_mw,120.088
+rs_frame_dec-b1,setup_slack_ns,0.220536
+rs_frame_dec-b1,synth_cells,157143
+rs_frame_dec-b1,timed_endpoints,148079
+rs_frame_dec-b1,wire_length_um,1.50417e+07

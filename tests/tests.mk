@@ -38,7 +38,10 @@ ci:
 # then every check of the project's own. It runs for hours and outside CI.
 # Every step runs, each with its wall time and peak memory in
 # $(RELEASE_STEPS)/steps.tsv, and the target fails if any of them failed.
-SIGNOFF_CORES ?= 6
+# Four jobs keep a whole sign-off of a level within the machine's 47 GB: at
+# eight the kernel's out-of-memory killer stopped level a1's run twice, and
+# at six level b1's peaked at 45 GB.
+SIGNOFF_CORES ?= 4
 RELEASE_STEPS = $(SIGNOFF_OUT)/release
 RELEASE_CHECKS = scan-flush check-targets clock-report equivalence \
   equivalence-b hold-area-b clock-cells-b \

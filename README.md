@@ -38,7 +38,7 @@ Release 1.0 is commit 2c15f9c (tag `v1.0`), the commit of the release run;
   them and gives what the chip needs; `doc/release_notes.rst` lists what
   changed since the first signed-off layouts.
 
-## Release 1.1 (in progress, not signed off)
+## Release 1.1 (in progress)
 
 Release 1.1 adds a frame-good flag in bit 31 of trailer word 0 (the passes
 count narrows to bits 30:24; a 1.0 reader must mask bit 31) as a metal-only
@@ -51,16 +51,26 @@ that make applies to a copy. The record is `runs/metal_fix.rst`.
 - The two synthesised netlists hold the same 15,045 flip-flops; eight
   register inputs' logic changed (`make frame-good-compare`).
 - One script (`eco/metal_fix.tcl`, `eco/metal_route.tcl`, driven by
-  `eco/metal_fix.sh`) makes both levels: 38 and 39 spare cells, only the
-  fix's nets routed with every other net held, masks Metal1 to Metal4 and
-  Via1 to Via3 changed, Via4 and above unchanged.
-- Level a1: `SIGNOFF PASS rs_frame_dec-a1: 30 passed` (whole run with
-  `--record` at 72eb72a): metal-only against release 1.0 A, setup +0.194 ns,
-  hold +0.029 ns. Level b1 misses setup (-0.466 ns) and the 0.75 ns
-  transition limit (2.11 ns) in sign-off's slack and electrical groups, from
-  where its spare clusters sit; both misses stand in `signoff/pending`. Release 1.1 is not signed off, and no 1.1
-  release run has been made. The targets table below is still release
-  1.0's.
+  `eco/metal_fix.sh`) makes both levels from release 1.0's rebuilt
+  databases (`make checksums-1-0` checks their SHA-256 sums): the same 40
+  spare cells at both, 85 nets rerouted with every other net held, masks
+  Metal1 to Metal4 and Via1 to Via3 changed, Via4 and above unchanged.
+- In the flow's timing the fix's worst path is +0.302 ns (a1) and
+  +0.218 ns (b1) at the slow corner, the levels' worst +0.165 and
+  +0.192 ns; no transition limit is missed.
+- The 1.1 LEF has about 1,000 um2 more Metal4 obstruction, and five
+  `out_data` clock-to-output arcs are up to 60 ps slower at the slow corner
+  (coupling from the fix's wires): the 1.1 views replace 1.0's
+  (`make compare-views-1-1` fails against 1.0 with a 0.010 ns tolerance,
+  listed as a miss).
+- Level b1, whole sign-off with `--record` at 8c5168e: 29 passed, rtl
+  failing on 33 registers that synthesis merged and rtl does not pair;
+  sign-off's equiv and `make equivalence-a1` and `equivalence-b1` prove the
+  layout equal to the patched RTL and stand in. The item stands in
+  `signoff/pending` as a 'tool:' row, so b1 is not signed off and the
+  release run signs it off without `--release`.
+- Level a1's recorded sign-off (PASS, 30 passed) is of its earlier layout
+  (72eb72a); the whole sign-off of its present layout is the release run's.
 
 ## Targets and results
 
