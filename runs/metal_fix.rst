@@ -222,7 +222,7 @@ those 33 registers, which would leave what they feed to rtl's random
 cycles.
 
 Whole sign-off of the new layout of rs_frame_dec-a1 with ``--record``: two
-runs at ``-j 8`` (at 8c5168e's parent commits) were stopped by the
+runs at ``-j 8`` (at commits d728d64 and add191e) were stopped by the
 kernel's out-of-memory killer, at 25 and 31 minutes, with every group that
 had ended passing (frozen, slack, electrical, equiv, power and coverage
 among them); the first had a mutant proof beside it, the second nothing.
