@@ -38,7 +38,7 @@ Release 1.0 is commit 2c15f9c (tag `v1.0`), the commit of the release run;
   them and gives what the chip needs; `doc/release_notes.rst` lists what
   changed since the first signed-off layouts.
 
-## Release 1.1 (in progress)
+## Release 1.1 (not signed off)
 
 Release 1.1 adds a frame-good flag in bit 31 of trailer word 0 (the passes
 count narrows to bits 30:24; a 1.0 reader must mask bit 31) as a metal-only
@@ -63,14 +63,14 @@ that make applies to a copy. The record is `runs/metal_fix.rst`.
   (coupling from the fix's wires): the 1.1 views replace 1.0's
   (`make compare-views-1-1` fails against 1.0 with a 0.010 ns tolerance,
   listed as a miss).
-- Level b1, whole sign-off with `--record` at 8c5168e: 29 passed, rtl
-  failing on 33 registers that synthesis merged and rtl does not pair;
-  sign-off's equiv and `make equivalence-a1` and `equivalence-b1` prove the
-  layout equal to the patched RTL and stand in. The item stands in
-  `signoff/pending` as a 'tool:' row, so b1 is not signed off and the
-  release run signs it off without `--release`.
+- Level b1, whole sign-off with `--record` at 8c5168e, and level a1's
+  present layout in the release run at c39b05e: 29 passed at each, rtl
+  failing on 33 registers that synthesis merged and rtl does not pair.
+  Sign-off's equiv and `make equivalence-a1` and `equivalence-b1` prove
+  each layout equal to the patched RTL and stand in. Both items stand in
+  `signoff/pending` as 'tool:' rows. **Release 1.1 is not signed off.**
 - Level a1's recorded sign-off (PASS, 30 passed) is of its earlier layout
-  (72eb72a); the whole sign-off of its present layout is the release run's.
+  (72eb72a), whose registers rtl paired.
 
 ## Targets and results
 
