@@ -5,9 +5,10 @@ Release 1.1 (not yet released)
 ------------------------------
 
 Release 1.1 adds the frame-good flag to trailer word 0 as a metal-only fix
-on both released revisions. It is not released: level b1 misses setup and
-the transition limit in the flow's timing, and no release run of 1.1 has
-been made (``runs/metal_fix.rst``).
+on both released revisions. It is not signed off: in its release run
+(``runs/release_1_1.rst``) both levels pass every sign-off check but rtl,
+which does not pair 33 registers that synthesis merged; the project's
+equivalence proofs stand in (``signoff/pending``, 'tool:' rows).
 
 Interface
 ~~~~~~~~~

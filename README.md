@@ -72,7 +72,28 @@ that make applies to a copy. The record is `runs/metal_fix.rst`.
 - Level a1's recorded sign-off (PASS, 30 passed) is of its earlier layout
   (72eb72a), whose registers rtl paired.
 
-## Targets and results
+## Targets and results, release 1.1
+
+Level a1's figures are from its whole sign-off in the 1.1 release run at
+commit c39b05e (`runs/release_1_1.rst`), b1's from the same run; the own
+checks' rows are from that run's steps. Limits are release 1.0's (B's bars
+for b1).
+
+| Target | Specification | a1 | b1 | Run | State |
+|---|---|---|---|---|---|
+| Core clock setup, slow corner | 7.692 ns, 0.23 ns uncertainty | +0.194 ns | +0.221 ns | release run 1.1 | closed |
+| Hold at both corners | 40 ps (a1), 60 ps (b1) uncertainty | +0.028 ns | +0.021 ns | release run 1.1 | closed |
+| Max transition | 1.2 ns (a1), 0.75 ns (b1) data | no violation | no violation | release run 1.1 (electrical) | closed |
+| Power, IR drop | 3% per rail | 120.23 mW, ir passes | 120.09 mW, ir passes | release run 1.1 | closed |
+| Metal-only fix | no cell added, moved, resized; Via4 and above held | frozen passes against 1.0 A | frozen passes against 1.0 B | release run 1.1 | closed |
+| Nets rerouted | the fix's only | 85, all on the fix's list | 85, all on the fix's list | `make metal-fix-a1`, `-b1` | closed |
+| Spare cells | used as listed | 40 used, 1,552 left | 40 used, 1,552 left | `make check-targets-a1`, `-b1` | closed |
+| Function against the patched RTL | every register | equiv passes; rtl fails on 33 merged registers ('tool:' row); `make equivalence-a1` EQUIVALENT | as a1; `make equivalence-b1` EQUIVALENT | release run 1.1 | open (tool) |
+| DRC, LVS | no marker | drc and lvs pass | drc and lvs pass | release run 1.1 | closed |
+| Port arcs against 1.0 | within 0.010 ns | five `out_data` arcs up to +0.060 ns | three up to +0.060 ns | `make compare-views-1-1` | miss |
+| B: hold cells | under 2% | -- | 0.047% (ECO), 0.900% all | `make hold-area-b1` | closed |
+
+## Targets and results, release 1.0
 
 Figures are from the release run at commit 2c15f9c (`runs/release.rst`,
 sign-off figures in `runs/signoff.csv`): its whole sign-offs of revision A
@@ -156,8 +177,10 @@ revisions with their read-back checks and the checks' damaged copies, and
 the proofs of the four mutants that the bench cannot see. For release 1.1
 it runs the patched model and benches (and the new cases on the 1.0 RTL,
 which must fail where they expect the flag set), the netlist comparison,
-sign-off's source groups on the patched design, both metal fixes, and the
-spare-cell accounting with its damaged inputs. `.ci/run`
+sign-off's source groups on the patched design, release 1.0's layouts
+against their checksums, both metal fixes, the spare-cell accounting with
+its damaged inputs, the levels' equivalence checks, b1's hold-cell area and
+the scan flush of both levels. `.ci/run`
 installs what these use and calls it.
 
 Other targets: `make test` (model, unit benches, bench), the flow stages
