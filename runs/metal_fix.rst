@@ -226,8 +226,15 @@ runs at ``-j 8`` (at commits d728d64 and add191e) were stopped by the
 kernel's out-of-memory killer, at 25 and 31 minutes, with every group that
 had ended passing (frozen, slack, electrical, equiv, power and coverage
 among them); the first had a mutant proof beside it, the second nothing.
-Sign-off now runs at ``-j 4`` (``SIGNOFF_CORES``). The new layout's whole
-sign-off is that of the release run.
+Sign-off now runs at ``-j 4`` (``SIGNOFF_CORES``). The present layout's
+whole sign-off is that of the release run at c39b05e
+(``runs/release_1_1.rst``): ``SIGNOFF FAIL rs_frame_dec-a1 (not signed
+off): 29 passed; failed: rtl``, rtl failing exactly as on b1 (the same 31
+registers), every other check passing, frozen among them; setup +0.194 ns,
+hold +0.028 ns, 120.23 mW. The item stands in ``signoff/pending`` as a
+'tool:' row, with ``make equivalence-a1`` standing in. The earlier layout's
+rtl pass below shows that the fix's netlist bears on rtl's pairing; why is
+not found.
 
 Earlier layout of level a1 (that of commit 2ba4d14's scripts, DEF SHA-256
 661e2b78..., replaced by this record's): whole sign-off with ``--record`` at

@@ -44,9 +44,11 @@ metal fix 1.1, a1 (flow)          95e58b1   metal fix       +0.165   0       +0.
 metal fix 1.1, b1 (flow)          95e58b1   metal fix       +0.192   0       +0.023  --        0            ``metal_fix.rst``
 b1 slack, electrical, frozen      95e58b1   sign-off        +0.221   0       +0.021  --        --           ``metal_fix.rst``
 whole sign-off b1: rtl open       8c5168e   sign-off        +0.221   0       +0.021  --        --           ``metal_fix.rst``
+release run 1.1, a1: rtl fails   c39b05e   sign-off        +0.194   0       +0.028  --        --           ``release_1_1.rst``
+release run 1.1, b1: rtl open     c39b05e   sign-off        +0.221   0       +0.021  --        --           ``release_1_1.rst``
 =================================  ========  ==============  =======  ======  ======  ========  ===========  ==========================
 
 Records: ``trial_synthesis.rst``, ``placement_first.rst``, ``layout_checks.rst``, ``route_first.rst``,
 ``signoff_first.rst``, ``signoff_whole.rst``, ``revision_b.rst``, ``timing_correlation.rst``,
 ``mutant_proofs.rst``, ``closure.rst``, ``release.rst``, ``clock_shift_b.rst``,
-``metal_fix.rst``.
+``metal_fix.rst``, ``release_1_1.rst``.
