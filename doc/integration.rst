@@ -300,25 +300,25 @@ B), made by ``make metal-fix-a1`` and ``make metal-fix-b1``
 The hand-off views of the two levels (``make views-a1``, ``make views-b1``;
 files under ``build/flow/frame_good/a1/`` and ``b1/``):
 
-=====================  ==========================================  ======================  =====================  ==============================================
-View                   File                                        Corner or mode          Built by               Checked by
-=====================  ==========================================  ======================  =====================  ==============================================
-Routed database        ``7_1_metal_fix.odb`` and ``.def``          n/a                     ``make metal-fix-a1``, whole sign-off (``make signoff-a1``,
-                                                                                           ``metal-fix-b1``       ``signoff-b1``), frozen against release 1.0
-GDS                    ``rs_frame_dec.gds``                        n/a                     ``make gds-a1``,       sign-off's drc and lvs
+=====================  ==========================================  ======================  =======================  ==============================================
+View                   File                                        Corner or mode          Built by                 Checked by
+=====================  ==========================================  ======================  =======================  ==============================================
+Routed database        ``7_1_metal_fix.odb`` and ``.def``          n/a                     ``make metal-fix-a1``,   whole sign-off (``make signoff-a1``,
+                                                                                           ``metal-fix-b1``         ``signoff-b1``), frozen against release 1.0
+GDS                    ``rs_frame_dec.gds``                        n/a                     ``make gds-a1``,         sign-off's drc and lvs
                                                                                            ``gds-b1``
-Layout netlist         ``views/rs_frame_dec.v``                    n/a                     ``make views-a1``,     ``make check-netlist-a1``, ``-b1``
+Layout netlist         ``views/rs_frame_dec.v``                    n/a                     ``make views-a1``,       ``make check-netlist-a1``, ``-b1``
                                                                                            ``views-b1``
-LEF abstract           ``views/rs_frame_dec.lef``                  n/a                     as above               ``make check-lef-a1``, ``-b1``; against 1.0:
-                                                                                                                  ``make compare-views-1-1``
-Liberty                ``views/rs_frame_dec_slow.lib``,            slow, typical, fast     as above               ``make check-liberty-a1``, ``-b1``; against
-                       ``_typ.lib``, ``_fast.lib``                                                                1.0: ``make compare-views-1-1``
-SPEF                   ``views/rs_frame_dec_slow.spef``,           slow, typical, fast     as above               ``make check-spef-a1``, ``-b1``
+LEF abstract           ``views/rs_frame_dec.lef``                  n/a                     as above                 ``make check-lef-a1``, ``-b1``; against 1.0:
+                                                                                                                    ``make compare-views-1-1``
+Liberty                ``views/rs_frame_dec_slow.lib``,            slow, typical, fast     as above                 ``make check-liberty-a1``, ``-b1``; against
+                       ``_typ.lib``, ``_fast.lib``                                                                  1.0: ``make compare-views-1-1``
+SPEF                   ``views/rs_frame_dec_slow.spef``,           slow, typical, fast     as above                 ``make check-spef-a1``, ``-b1``
                        ``_typ.spef``, ``_fast.spef``
-SDC                    ``views/rs_frame_dec_func.sdc``,            func, shift_bcast,      as above               ``make check-netlist-a1``, ``-b1``
+SDC                    ``views/rs_frame_dec_func.sdc``,            func, shift_bcast,      as above                 ``make check-netlist-a1``, ``-b1``
                        ``_shift_bcast.sdc``,                       shift_serial
                        ``_shift_serial.sdc``
-=====================  ==========================================  ======================  =====================  ==============================================
+=====================  ==========================================  ======================  =======================  ==============================================
 
 Each check is release 1.0's, read on the level's files. ``make
 check-views-1-1`` runs them all; they pass at both levels on the layouts of

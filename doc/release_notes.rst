@@ -7,8 +7,12 @@ Release 1.1 (not yet released)
 Release 1.1 adds the frame-good flag to trailer word 0 as a metal-only fix
 on both released revisions. It is not signed off: in its release run
 (``runs/release_1_1.rst``) both levels pass every sign-off check but rtl,
-which does not pair 33 registers that synthesis merged; the project's
-equivalence proofs stand in (``signoff/pending``, 'tool:' rows).
+which pairs no netlist register with 33 RTL registers: each is one
+flip-flop that the netlist names by its Chien-Forney list register and
+rtl's reading of the RTL by the trial engine's output port that it drives.
+A ``[[retimed]]`` entry and ``patience = 4`` did not clear it
+(``runs/metal_fix.rst``); the project's equivalence proofs stand in
+(``signoff/pending``, 'tool:' rows).
 
 Interface
 ~~~~~~~~~

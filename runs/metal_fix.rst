@@ -75,25 +75,25 @@ Both levels use the same 40 spares. Level a1's, with their roles and the
 nets on their pins, are in ``build/flow/frame_good/a1/reports/spares_used.tsv``;
 in short:
 
-=============  =========================  ==========================================================
-Gates          Spares (group, role)        Nets
-=============  =========================  ==========================================================
-u0 to u3       band 7, 17, 6, 9:           ``unsolved_columns[0..15]``; four bits each to one
-               nor2, mux2 (OR), inv, nand2 "not zero" net
-u4             band 16: nor2, mux2, inv,   the four to ``frame_good_u_nz16`` (unsolved columns
-               nand2                       not zero)
-p              band 13: nor2, inv, nand2   ``passes_run[0..2]`` to ``frame_good_p_nz``
-z              band 3: nor2, inv, nand2    ``failed_count[4]``, ``_05654_``, ``_05661_`` (the
-                                           inputs of 1.0's nor3) to ``frame_good_z_nz`` (failed
-                                           rows not zero)
-f              band 24: nand2, mux2        frame_good = !(p_nz & u_nz16) & !z_nz
+=============  ============================  ==========================================================
+Gates          Spares (group, role)          Nets
+=============  ============================  ==========================================================
+u0 to u3       band 7, 17, 6, 9:             ``unsolved_columns[0..15]``; four bits each to one
+               nor2, mux2 (OR), inv, nand2   "not zero" net
+u4             band 16: nor2, mux2, inv,     the four to ``frame_good_u_nz16`` (unsolved columns
+               nand2                         not zero)
+p              band 13: nor2, inv, nand2     ``passes_run[0..2]`` to ``frame_good_p_nz``
+z              band 3: nor2, inv, nand2      ``failed_count[4]``, ``_05654_``, ``_05661_`` (the
+                                             inputs of 1.0's nor3) to ``frame_good_z_nz`` (failed
+                                             rows not zero)
+f              band 24: nand2, mux2          frame_good = !(p_nz & u_nz16) & !z_nz
                (A0 & !S)
-w              band 4: nand2, inv, mux2    term_n = !(``_03564_`` & frame_good); the w31
-               (AND)                       gate's new A = A & term_n
-v              band 14: mux2 (OR)          the w31 gate's new B_N = trailer_dropped[15] | term
-taps           band 7, 6, 19, 4, 13, 16,   long runs from ``unsolved_columns[4]``, ``[15]``,
-               3, 24: buf                  u3, ``passes_run[0]``, p, u4, z and f
-=============  =========================  ==========================================================
+w              band 4: nand2, inv, mux2      term_n = !(``_03564_`` & frame_good); the w31
+               (AND)                         gate's new A = A & term_n
+v              band 14: mux2 (OR)            the w31 gate's new B_N = trailer_dropped[15] | term
+taps           band 7, 6, 19, 4, 13, 16,     long runs from ``unsolved_columns[4]``, ``[15]``,
+               3, 24: buf                    u3, ``passes_run[0]``, p, u4, z and f
+=============  ============================  ==========================================================
 
 Spares used and left by region (``make check-targets-a1``, ``-b1``; both end
 TARGETS PASS, every used spare named by the level's list and connected as
@@ -119,21 +119,21 @@ fixed metal, and routes the fix's nets alone on Metal1 to Metal4;
 other nets keep their regular wires. ``eco/compare_wiring.py`` then compares
 the level's DEF with its release 1.0 DEF:
 
-============================  ==========================  ==========================
-Figure                        a1                          b1
-============================  ==========================  ==========================
-COMPONENTS, PINS, SPECIALNETS  the same as 1.0             the same as 1.0
-Nets whose entry changed      85 (40 new), all on the     85 (40 new), all on the
-                              fix's list                  fix's list
-Wire added (removed)          8,521 um (57 um)            8,569 um (55 um)
-Added by layer                M1 8, M2 1,234, M3 4,730,   M1 5, M2 1,425, M3 4,802,
-                              M4 2,549 um                 M4 2,337 um
-Masks changed                 Metal1 to Metal4, Via1 to   Metal1 to Metal4, Via1 to
-                              Via3                        Via3
-Masks held                    Via4, Metal5, TopVia1,      Via4, Metal5, TopVia1,
-                              TopMetal1 and every supply  TopMetal1 and every supply
-                              shape                       shape
-============================  ==========================  ==========================
+===============================  ==========================  ==========================
+Figure                           a1                          b1
+===============================  ==========================  ==========================
+COMPONENTS, PINS, SPECIALNETS     the same as 1.0             the same as 1.0
+Nets whose entry changed         85 (40 new), all on the     85 (40 new), all on the
+                                 fix's list                  fix's list
+Wire added (removed)             8,521 um (57 um)            8,569 um (55 um)
+Added by layer                   M1 8, M2 1,234, M3 4,730,   M1 5, M2 1,425, M3 4,802,
+                                 M4 2,549 um                 M4 2,337 um
+Masks changed                    Metal1 to Metal4, Via1 to   Metal1 to Metal4, Via1 to
+                                 Via3                        Via3
+Masks held                       Via4, Metal5, TopVia1,      Via4, Metal5, TopVia1,
+                                 TopMetal1 and every supply  TopMetal1 and every supply
+                                 shape                       shape
+===============================  ==========================  ==========================
 
 The changed 1.0 nets are the sixteen ``unsolved_columns`` registers' nets,
 the three ``passes_run`` nets, ``failed_count[4]``, ``_05654_``, ``_05661_``,
@@ -235,6 +235,40 @@ hold +0.028 ns, 120.23 mW. The item stands in ``signoff/pending`` as a
 'tool:' row, with ``make equivalence-a1`` standing in. The earlier layout's
 rtl pass below shows that the fix's netlist bears on rtl's pairing; why is
 not found.
+
+rtl's unpaired registers, and two further attempts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 33 RTL registers that rtl pairs with nothing is one flip-flop
+under two names. The Chien-Forney list register
+``g_engine[e].u_trial_engine.u_chien_forney.list_byte[entry][bit]`` drives
+the trial engine's output port ``result_bytes[8*entry+bit]`` and nothing
+else (``rtl/chien_forney.sv``, correction list). The netlist names the
+flip-flop by the register; rtl's reading of the RTL names these 33 bits,
+all in entries 35 to 46, by the port. The earlier text of this record and
+of ``release_1_1.rst`` calls them merged by synthesis; they are not merged,
+only named differently. rtl's proof runs with a conflict limit of 100
+(``&fraig -x -C 100; &sat -a -z -C 100`` in its ``abc.log.cmd``) and does
+not pair them. Two attempts, each an rtl-only run with its own output
+folder, one at a time or side by side at ``-j 4``:
+
+1. A ``[[retimed]]`` entry naming the 33 RTL registers in both levels'
+   configurations, as rtl's note suggests (commit e3137bd). rtl then
+   stops on both levels, a1 in 1,613 s and b1 in 1,594 s: ``error run:
+   nothing behind [[retimed]] changed in the random cycles
+   (u_wb_arbiter.list_byte[35][5], u_wb_arbiter.list_byte[37][0],
+   u_wb_arbiter.list_byte[37][2] and 28 more)``. The random runs never move
+   the write-back list entries 35 to 46, so they cannot stand in for the
+   pairing. The entry was taken out again (1eaf08d).
+2. ``patience = 4``, which multiplies every tool's time-out, on level a1
+   (the configuration of 1eaf08d with that key), 1,222 s: the same 31
+   registers differ and the same 33 have no partner; the proof's command
+   line keeps its conflict limit of 100.
+
+A third attempt would need the netlist's flip-flops to carry the RTL
+reading's names, and the metal fix keeps release 1.0's cells and names
+(sign-off's ``[frozen]``), so none was made. The rows in
+``signoff/pending`` give both attempts.
 
 Earlier layout of level a1 (that of commit 2ba4d14's scripts, DEF SHA-256
 661e2b78..., replaced by this record's): whole sign-off with ``--record`` at

@@ -65,10 +65,16 @@ that make applies to a copy. The record is `runs/metal_fix.rst`.
   listed as a miss).
 - Level b1, whole sign-off with `--record` at 8c5168e, and level a1's
   present layout in the release run at c39b05e: 29 passed at each, rtl
-  failing on 33 registers that synthesis merged and rtl does not pair.
-  Sign-off's equiv and `make equivalence-a1` and `equivalence-b1` prove
-  each layout equal to the patched RTL and stand in. Both items stand in
-  `signoff/pending` as 'tool:' rows. **Release 1.1 is not signed off.**
+  failing because it pairs no netlist register with 33 RTL registers.
+  Each of the 33 is one flip-flop under two names: a Chien-Forney list
+  register, by which the netlist names it, and the trial engine's output
+  port that it alone drives, by which rtl's reading of the RTL names it.
+  Two further attempts failed (rtl-only runs, `runs/metal_fix.rst`): a
+  `[[retimed]]` entry for the 33 (the random cycles never move what they
+  feed) and `patience = 4` (the same 31 registers). Sign-off's equiv and
+  `make equivalence-a1` and `equivalence-b1` prove each layout equal to
+  the patched RTL and stand in. Both items stand in `signoff/pending` as
+  'tool:' rows. **Release 1.1 is not signed off.**
 - Level a1's recorded sign-off (PASS, 30 passed) is of its earlier layout
   (72eb72a), whose registers rtl paired.
 
@@ -88,7 +94,7 @@ for b1).
 | Metal-only fix | no cell added, moved, resized; Via4 and above held | frozen passes against 1.0 A | frozen passes against 1.0 B | release run 1.1 | closed |
 | Nets rerouted | the fix's only | 85, all on the fix's list | 85, all on the fix's list | `make metal-fix-a1`, `-b1` | closed |
 | Spare cells | used as listed | 40 used, 1,552 left | 40 used, 1,552 left | `make check-targets-a1`, `-b1` | closed |
-| Function against the patched RTL | every register | equiv passes; rtl fails on 33 merged registers ('tool:' row); `make equivalence-a1` EQUIVALENT | as a1; `make equivalence-b1` EQUIVALENT | release run 1.1 | open (tool) |
+| Function against the patched RTL | every register | equiv passes; rtl pairs no netlist register with 33 RTL registers named by a port ('tool:' row); `make equivalence-a1` EQUIVALENT | as a1; `make equivalence-b1` EQUIVALENT | release run 1.1 | open (tool) |
 | DRC, LVS | no marker | drc and lvs pass | drc and lvs pass | release run 1.1 | closed |
 | Port arcs against 1.0 | within 0.010 ns | five `out_data` arcs up to +0.060 ns | three up to +0.060 ns | `make compare-views-1-1` | miss |
 | B: hold cells | under 2% | -- | 0.047% (ECO), 0.900% all | `make hold-area-b1` | closed |
