@@ -10,33 +10,33 @@ formats of the frame, the configuration packet and the trailer are in
 Ports
 -----
 
-=================  =====  =========  ======================================================
-Port               Dir    Clock      Meaning
-=================  =====  =========  ======================================================
-``core_clk``       in     --         core clock, 130 MHz (7.692 ns)
-``demod_clk``      in     --         demodulator clock, 86.10 MHz (11.614 ns), asynchronous
-``core_rst_n``     in     async      core reset, active low
-``demod_rst_n``    in     async      demodulator reset, active low
-``in_valid``       in     demod_clk  a byte is offered
-``in_ready``       out    demod_clk  the block takes the byte; from a flip-flop
-``in_llr[47:0]``   in     demod_clk  LLR of byte bit k in bits 6k+5 to 6k, two's complement
-``in_sof``         in     demod_clk  first byte of a frame
-``in_sor``         in     demod_clk  first byte of a row or of a configuration packet
-``in_cfg``         in     demod_clk  byte of a configuration packet
-``out_valid``      out    core_clk   a word is offered; from a flip-flop
-``out_ready``      in     core_clk   the receiver takes the word; drives flip-flops only
-``out_data[31:0]`` out    core_clk   four payload bytes, first in bits 31:24, or a trailer word
-``out_sof``        out    core_clk   first word of a frame
-``out_sor``        out    core_clk   first word of a row
-``out_eor``        out    core_clk   last word of a row
-``out_row_err``    out    core_clk   with ``out_eor``: the row fails its CRC after decoding
-``out_trailer``    out    core_clk   a trailer word
-``test_mode``      in     static     0 in functional mode, 1 in the scan modes
-``scan_en``        in     tester     shift enable
-``scan_serial``    in     static     0 broadcast shift, 1 serial shift
-``scan_in[3:0]``   in     tester     scan inputs, one a chain group
-``scan_out[3:0]``  out    tester     scan outputs; held at 0 while ``test_mode`` is 0
-=================  =====  =========  ======================================================
+======================  =====  =========  ==========================================================
+Port                    Dir    Clock      Meaning
+======================  =====  =========  ==========================================================
+``core_clk``            in     --         core clock, 130 MHz (7.692 ns)
+``demod_clk``           in     --         demodulator clock, 86.10 MHz (11.614 ns), asynchronous
+``core_rst_n``          in     async      core reset, active low
+``demod_rst_n``         in     async      demodulator reset, active low
+``in_valid``            in     demod_clk  a byte is offered
+``in_ready``            out    demod_clk  the block takes the byte; from a flip-flop
+``in_llr[47:0]``        in     demod_clk  LLR of byte bit k in bits 6k+5 to 6k, two's complement
+``in_sof``              in     demod_clk  first byte of a frame
+``in_sor``              in     demod_clk  first byte of a row or of a configuration packet
+``in_cfg``              in     demod_clk  byte of a configuration packet
+``out_valid``           out    core_clk   a word is offered; from a flip-flop
+``out_ready``           in     core_clk   the receiver takes the word; drives flip-flops only
+``out_data[31:0]`` out         core_clk   four payload bytes, first in bits 31:24, or a trailer word
+``out_sof``             out    core_clk   first word of a frame
+``out_sor``             out    core_clk   first word of a row
+``out_eor``             out    core_clk   last word of a row
+``out_row_err``         out    core_clk   with ``out_eor``: the row fails its CRC after decoding
+``out_trailer``         out    core_clk   a trailer word
+``test_mode``           in     static     0 in functional mode, 1 in the scan modes
+``scan_en``             in     tester     shift enable
+``scan_serial``         in     static     0 broadcast shift, 1 serial shift
+``scan_in[3:0]``        in     tester     scan inputs, one a chain group
+``scan_out[3:0]``       out    tester     scan outputs; held at 0 while ``test_mode`` is 0
+======================  =====  =========  ==========================================================
 
 Transfers
 ---------
@@ -89,9 +89,9 @@ Resets
 Each reset pin is asserted asynchronously and released through two flip-flops
 of its own clock.
 
-============================  ===================================================================
+============================  ======================================================================
 Event                         What the ports show
-============================  ===================================================================
+============================  ======================================================================
 ``core_rst_n`` low            ``out_valid`` is low at once and stays low until a frame has been
                               loaded after the reset. ``in_ready`` falls within four
                               ``demod_clk`` edges; bytes taken in that window are discarded.
@@ -105,7 +105,7 @@ Event                         What the ports show
 ``demod_rst_n`` rises         ``in_ready`` rises once both sides have seen each other's resets
                               end, a few cycles of each clock later. A byte offered in the first
                               cycle in which ``in_ready`` is high is taken.
-============================  ===================================================================
+============================  ======================================================================
 
 No port accepts a transfer while the logic behind it is in reset: the west
 port's logic is the demodulator side of the FIFO, and the east port's is the

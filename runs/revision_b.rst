@@ -22,15 +22,15 @@ the drivers up first, which keeps their wires, then left 1,602 nets to buffer.
 Rounds of commit 3623138
 ------------------------
 
-====== ====================  ===========  =======  ==========  ==========
-Round  Drivers over 0.675 ns  Nets routed  Misses   Setup WNS   Hold WNS
-====== ====================  ===========  =======  ==========  ==========
-6_1    3,178                 7,153        269      +0.220      +0.051
-6_2    277                   1,033        35       +0.154      +0.051
-6_3    72                    263          13       +0.165      +0.051
-6_4    --                    94           6        +0.157      +0.051
-6_5    --                    57           0        +0.157      +0.051
-====== ====================  ===========  =======  ==========  ==========
+======  =====================  ===========  =======  ==========  ==========
+Round   Drivers over 0.675 ns  Nets routed  Misses   Setup WNS   Hold WNS
+======  =====================  ===========  =======  ==========  ==========
+6_1     3,178                  7,153        269      +0.220      +0.051
+6_2     277                    1,033        35       +0.154      +0.051
+6_3     72                     263          13       +0.165      +0.051
+6_4     --                     94           6        +0.157      +0.051
+6_5     --                     57           0        +0.157      +0.051
+======  =====================  ===========  =======  ==========  ==========
 
 The same rounds, rebuilt from a clean build folder in this run, gave the
 same figures. From the same start a rerun gave the same DEF.
@@ -76,16 +76,16 @@ The ECO now puts back clock cells that the repair shifted, keeps them out of
 the marker moves, stops a round if a clock cell changed, and checks
 transition with the ports' case values lifted.
 
-====== ====================  ===========  =======  ==========  ==========  ==============
-Round  Drivers over 0.675 ns  Nets routed  Misses   Setup WNS   Hold WNS    Clock cells
-                                                                            put back
-====== ====================  ===========  =======  ==========  ==========  ==============
-6_1    3,181                 7,158        254      -0.311      +0.051      0
-6_2    273                   1,001        44       +0.085      +0.051      1
-6_3    72                    257          12       +0.182      +0.051      0
-6_4    19                    106          2        +0.183      +0.051      0
-6_5    5                     46           0        +0.183      +0.051      0
-====== ====================  ===========  =======  ==========  ==========  ==============
+======  =====================  ===========  =======  ==========  ==========  ==============
+Round   Drivers over 0.675 ns  Nets routed  Misses   Setup WNS   Hold WNS    Clock cells
+                                                                             put back
+======  =====================  ===========  =======  ==========  ==========  ==============
+6_1     3,181                  7,158        254      -0.311      +0.051      0
+6_2     273                    1,001        44       +0.085      +0.051      1
+6_3     72                     257          12       +0.182      +0.051      0
+6_4     19                     106          2        +0.183      +0.051      0
+6_5     5                      46           0        +0.183      +0.051      0
+======  =====================  ===========  =======  ==========  ==========  ==============
 
 Misses are pins over 0.75 ns after routing, at the flow's slow extraction,
 case values lifted. Slack is the flow's, in ns, at revision B's hold

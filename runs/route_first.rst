@@ -19,18 +19,18 @@ the technology LEF's via resistance and the capacitance scaled by 1.12 (slow)
 and 0.88 (fast), as sign-off does. Cells are standard cells without fill;
 utilisation counts cells and SRAMs over the core.
 
-===========  =======  ============  =========  =========  =====  =========  =======  ======
-Stage        Wall     Setup WNS     Hold WNS   Overflow   DRC    Antennas   Cells    Util.
-             (s)      / TNS (ns)    (ns)
-===========  =======  ============  =========  =========  =====  =========  =======  ======
-placement    --       --            --         --         --     --         179,494  72%
-4_1_cts      67       +0.233 / 0    +0.050     --         --     --         191,616  74%
-5_1_grt      90       +0.488 / 0    +0.058     0 (1)      --     0          195,603  75%
-5_2_route    232      -0.828 / -2.8 +0.060     --         1      437        195,603  75%
-5_3_eco      175 (2)  +0.106 / 0    +0.067     --         0      0          --       75%
-5_4_eco               +0.106 / 0    +0.067     --         0      0          196,131  75%
+===========  =======  =============  =========  =========  =====  =========  =======  ======
+Stage        Wall     Setup WNS      Hold WNS   Overflow   DRC    Antennas   Cells    Util.
+             (s)      / TNS (ns)     (ns)
+===========  =======  =============  =========  =========  =====  =========  =======  ======
+placement    --       --             --         --         --     --         179,494  72%
+4_1_cts      67       +0.233 / 0     +0.050     --         --     --         191,616  74%
+5_1_grt      90       +0.488 / 0     +0.058     0 (1)      --     0          195,603  75%
+5_2_route    232      -0.828 / -2.8  +0.060     --         1      437        195,603  75%
+5_3_eco      175 (2)  +0.106 / 0     +0.067     --         0      0          --       75%
+5_4_eco               +0.106 / 0     +0.067     --         0      0          196,131  75%
 views, GDS   73
-===========  =======  ============  =========  =========  =====  =========  =======  ======
+===========  =======  =============  =========  =========  =====  =========  =======  ======
 
 (1) No gcell edge is over its real track count; 54,507 edges are over the
 capacity left by the layer adjustments (0.65 on Metal2, 0.5 on Metal3, 0.15

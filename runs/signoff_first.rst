@@ -45,16 +45,16 @@ them during the run. Passed::
 The run stopped during drc, lvs, ir and rtl. The ``--only timing`` and
 ``--only layout`` runs of the same files passed every check of their groups:
 
-===========================  ====================================================
-Check                        Figure
-===========================  ====================================================
-slack, every mode and corner setup +0.334 ns, hold +0.088 ns
-clocks                       24 of 24; latency 2.70 ns, skew 0.25 ns
-sdc, constrained, exceptions 33, 26 and 3 items; 21 exceptions
-routing                      6 of 6; 15.9 m of signal wire, none above Metal5
-power                        123.5 mW (clock 32.1, SRAMs 6.4, leakage 0.04)
-ir                           0.057% (0.69 mV) at the 969 feed points a net
-===========================  ====================================================
+============================  ====================================================
+Check                         Figure
+============================  ====================================================
+slack, every mode and corner  setup +0.334 ns, hold +0.088 ns
+clocks                        24 of 24; latency 2.70 ns, skew 0.25 ns
+sdc, constrained, exceptions  33, 26 and 3 items; 21 exceptions
+routing                       6 of 6; 15.9 m of signal wire, none above Metal5
+power                         123.5 mW (clock 32.1, SRAMs 6.4, leakage 0.04)
+ir                            0.057% (0.69 mV) at the 969 feed points a net
+============================  ====================================================
 
 Open
 ----
