@@ -223,7 +223,12 @@ work and what covers it; the figures are in ``runs/metal_fix.rst``.
      - The 1.1 release run starts only with no pending row for the new
        levels; after three well-founded attempts at a miss it runs without
        ``--release`` and the README says that 1.1 is not signed off.
-     - the 1.1 release run's record
+     - the 1.1 release run's record (``runs/release_1_1.rst``): rtl's
+       miss, a 'tool:' row at both levels, had two attempts (a
+       ``[[retimed]]`` entry, ``patience = 4``) and no third that the
+       frozen netlist allows (``runs/metal_fix.rst``); the second run, at
+       d820d46, ran both levels without ``--release``, and the README says
+       that 1.1 is not signed off
    * - ER-5
      - The plan edited the frozen RTL and made the 1.0 rebuild rest on the
        shared design description.
@@ -232,5 +237,6 @@ work and what covers it; the figures are in ``runs/metal_fix.rst``.
        patches in ``eco/`` applied to copies; each new level has its own
        design description (``eco/design_a1.json``, ``eco/design_b1.json``);
        the 1.0 layouts are rebuilt and compared by checksum.
-     - the 1.0 checksums in the release run; sign-off's bench, rtl and
-       equiv on levels a1 and b1
+     - the 1.0 checksums in the release run; sign-off's bench and equiv on
+       levels a1 and b1 (rtl open on its 'tool:' rows, with ``make
+       equivalence-a1`` and ``equivalence-b1`` standing in)

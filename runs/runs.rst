@@ -48,6 +48,8 @@ release run 1.1, a1: rtl fails    c39b05e  sign-off        +0.194  0       +0.02
 release run 1.1, b1: rtl open     c39b05e  sign-off        +0.221  0       +0.021  --        --           ``release_1_1.rst``
 rtl a1, b1 with [[retimed]]: err  e3137bd  sign-off rtl    --      --      --      --        --           ``metal_fix.rst``
 rtl a1 with patience = 4: fails   1eaf08d  sign-off rtl    --      --      --      --        --           ``metal_fix.rst``
+release run 1.1 (2nd), a1: open   d820d46  sign-off        +0.194  0       +0.028  --        --           ``release_1_1.rst``
+release run 1.1 (2nd), b1: open   d820d46  sign-off        +0.221  0       +0.021  --        --           ``release_1_1.rst``
 ================================  =======  ==============  ======  ======  ======  ========  ===========  ==========================
 
 Records: ``trial_synthesis.rst``, ``placement_first.rst``, ``layout_checks.rst``, ``route_first.rst``,

@@ -63,9 +63,10 @@ that make applies to a copy. The record is `runs/metal_fix.rst`.
   (coupling from the fix's wires): the 1.1 views replace 1.0's
   (`make compare-views-1-1` fails against 1.0 with a 0.010 ns tolerance,
   listed as a miss).
-- Level b1, whole sign-off with `--record` at 8c5168e, and level a1's
-  present layout in the release run at c39b05e: 29 passed at each, rtl
-  failing because it pairs no netlist register with 33 RTL registers.
+- Release run at d820d46 (`runs/release_1_1.rst`, its second run), both
+  levels without `--release`: `SIGNOFF OPEN rs_frame_dec-a1` and
+  `SIGNOFF OPEN rs_frame_dec-b1`, 29 passed at each, rtl open because it
+  pairs no netlist register with 33 RTL registers.
   Each of the 33 is one flip-flop under two names: a Chien-Forney list
   register, by which the netlist names it, and the trial engine's output
   port that it alone drives, by which rtl's reading of the RTL names it.
@@ -80,9 +81,10 @@ that make applies to a copy. The record is `runs/metal_fix.rst`.
 
 ## Targets and results, release 1.1
 
-Level a1's figures are from its whole sign-off in the 1.1 release run at
-commit c39b05e (`runs/release_1_1.rst`), b1's from the same run; the own
-checks' rows are from that run's steps. Limits are release 1.0's (B's bars
+Both levels' figures are from their whole sign-offs in the second 1.1
+release run, at commit d820d46 (`runs/release_1_1.rst`), and equal those
+of the first, at c39b05e; the own checks' rows are from the second run's
+steps. Limits are release 1.0's (B's bars
 for b1).
 
 | Target | Specification | a1 | b1 | Run | State |
