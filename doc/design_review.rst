@@ -98,9 +98,11 @@ it. Bench runs are named by their ``+test`` value in ``design.json``.
      - The block takes the whole 3% IR-drop budget, to which the chip's drop
        adds.
      - major
-     - Not adopted. The requirements give 3% per rail as this block's target.
-       ``integration.rst`` states the feed points that the figure assumes.
-     - sign-off ``ir`` with sources at the chip's strap crossings
+     - Adopted. The block takes 0.5% of the 3% per rail and the chip keeps
+       2.5%; ``integration.rst`` states the share and the feed points that
+       the figure assumes.
+     - sign-off ``ir`` at the 0.5% limit, with sources at the chip's strap
+       crossings
    * - R2-1
      - A pattern with few spare check symbols can write back a wrong
        codeword: with P = 48, 100 failed rows and 40 errors in a column, 4 of

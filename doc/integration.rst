@@ -123,6 +123,8 @@ Clocks
 ``core_clk`` (130 MHz) and ``demod_clk`` (86.10 MHz) are asynchronous in
 functional mode. Every path between them goes through the block's own
 synchronisers or the input FIFO, and is bounded to one ``core_clk`` period.
+Any ratio of the two clocks is allowed, each at most its rated frequency.
+The latency figure is for 130 MHz.
 
 Each clock pin feeds one tree inside the block; ``core_clk``'s has an early
 branch to the 18 SRAMs. The insertion delay from the pin to the sinks, rising
@@ -176,8 +178,9 @@ points is 0.086% (A) and 0.126% (B) of 1.2 V (whole runs a_full5 and
 b_full3, 120 mW; equal in the release run). The block claims 0.5% of the budget, about four times its
 worst figure, for feed points that the chip places otherwise than assumed;
 the chip keeps its grid and package drop to the feed points within 2.5% per
-rail. With fewer TopMetal2 straps than assumed, the block's share must be
-measured again with the chip's own feed points.
+rail. Sign-off's ir check holds the block to that 0.5% per rail. With fewer
+TopMetal2 straps than assumed, the block's share must be measured again with
+the chip's own feed points.
 
 Inside the block, Metal1 rails run along the cell rows and connect to every
 TopMetal1 strap. Metal5 straps cross the SRAMs' Metal4 supply pins
@@ -190,6 +193,9 @@ Resets
 Both reset pins are active low and may be asserted at any time, without a
 clock. Each is released inside the block through two flip-flops of its own
 clock. Either may be asserted alone; ``interface.rst`` gives the outcome.
+A low pulse of at least 2.1 ns resets its domain fully: the kit's minimum
+reset pulse width of those flip-flops (``RESET_B``, slow corner) at a pin
+transition up to the 1.2 ns limit.
 
 Scan
 ----
@@ -199,15 +205,15 @@ length within one cell; the spare cells' flip-flops are in no chain. Group g hol
 ``scan_out[g]``. The four chains of a group come from four regions of the
 block.
 
-===============  ===========  =============  ==============================================
-Mode             test_mode    scan_serial    Chains
-===============  ===========  =============  ==============================================
-functional       0            0              ``scan_out`` held at 0
-broadcast shift  1            0              ``scan_in[g]`` feeds chains 4g to 4g + 3;
-                                             ``scan_out[g]`` is the XOR of their last cells
-serial shift     1            1              chains 4g to 4g + 3 joined in order from
-                                             ``scan_in[g]`` to ``scan_out[g]``
-===============  ===========  =============  ==============================================
+===============  ===========  =============  ==============  ==============================================
+Mode             test_mode    scan_serial    scan_en         Chains
+===============  ===========  =============  ==============  ==============================================
+functional       0            0              0               ``scan_out`` held at 0
+broadcast shift  1            0              1 to shift      ``scan_in[g]`` feeds chains 4g to 4g + 3;
+                                                             ``scan_out[g]`` is the XOR of their last cells
+serial shift     1            1              1 to shift      chains 4g to 4g + 3 joined in order from
+                                                             ``scan_in[g]`` to ``scan_out[g]``
+===============  ===========  =============  ==============  ==============================================
 
 ``scan_en`` high shifts, low captures. The serial mode serves patterns whose
 care bits conflict between the four chains of a group. With ``test_mode``

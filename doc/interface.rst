@@ -32,7 +32,7 @@ Port                    Dir    Clock      Meaning
 ``out_row_err``         out    core_clk   with ``out_eor``: the row fails its CRC after decoding
 ``out_trailer``         out    core_clk   a trailer word
 ``test_mode``           in     static     0 in functional mode, 1 in the scan modes
-``scan_en``             in     tester     shift enable
+``scan_en``             in     tester     shift enable; must be 0 while ``test_mode`` is 0
 ``scan_serial``         in     static     0 broadcast shift, 1 serial shift
 ``scan_in[3:0]``        in     tester     scan inputs, one a chain group
 ``scan_out[3:0]``       out    tester     scan outputs; held at 0 while ``test_mode`` is 0
@@ -52,7 +52,10 @@ The input port takes one byte a ``demod_clk`` cycle while the 16-entry FIFO
 has room. The FIFO is read only while no frame is being decoded or sent, so
 ``in_ready`` falls once the FIFO is full during decoding and output, and rises
 again when the next frame may load. Configuration packets and bytes that
-belong to no frame are read in that time too.
+belong to no frame are read in that time too. While a frame is decoded or
+sent, the port takes at most 17 bytes, the FIFO's 16 entries and its head
+register. The FIFO is not read either while fill entries are written, one a
+``core_clk`` cycle.
 
 The output port gives one word a ``core_clk`` cycle while ``out_ready`` is high.
 A frame's output is its 187 payload rows, then its three trailer words. The
@@ -93,18 +96,22 @@ of its own clock.
 Event                         What the ports show
 ============================  ======================================================================
 ``core_rst_n`` low            ``out_valid`` is low at once and stays low until a frame has been
-                              loaded after the reset. ``in_ready`` falls within four
+                              loaded after the reset. ``in_ready`` falls within four rising
                               ``demod_clk`` edges; bytes taken in that window are discarded.
+                              A held packet and the dropped-packet and length-error counts are
+                              cleared.
 ``core_rst_n`` rises          The core side leaves reset two or three ``core_clk`` cycles later.
                               The configuration is the reset configuration. ``in_ready`` rises
-                              once the demodulator side has seen the core side's reset end.
+                              once the demodulator side has seen the core side's reset end, at
+                              most 6 cycles of each clock after ``core_rst_n`` rises.
 ``demod_rst_n`` low           ``in_ready`` is low at once. A frame being loaded that still waits for
                               bytes is aborted and counted as one length error in
                               the next trailer. A frame being
                               decoded or sent goes on to its last trailer word.
 ``demod_rst_n`` rises         ``in_ready`` rises once both sides have seen each other's resets
-                              end, a few cycles of each clock later. A byte offered in the first
-                              cycle in which ``in_ready`` is high is taken.
+                              end, at most 9 ``demod_clk`` plus 4 ``core_clk`` cycles after
+                              ``demod_rst_n`` rises. A byte offered in the first cycle in which
+                              ``in_ready`` is high is taken.
 ============================  ======================================================================
 
 No port accepts a transfer while the logic behind it is in reset: the west

@@ -59,7 +59,8 @@ LLRs, saturated to 31 (a magnitude of 32 reads 31), as a 5-bit number.
 The marks travel with the byte. ``in_sof`` marks the first byte of a frame,
 ``in_sor`` the first byte of a row or of a configuration packet, and ``in_cfg``
 every byte of a configuration packet. The first byte of a frame carries
-``in_sof``; its ``in_sor`` is ignored.
+``in_sof``; its ``in_sor`` is ignored. A byte with ``in_cfg`` high is a packet
+byte, and its ``in_sof`` is ignored.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -82,9 +83,9 @@ Byte     Field               Range
 
 A packet whose CRC fails, whose fields are out of range, or whose length is not
 13 bytes (a byte with ``in_sor``, or a byte without ``in_cfg``, arrives before
-the 13th) is dropped whole and counted as a dropped packet. A byte with
-``in_cfg`` high that follows a complete packet without a new ``in_sor`` is a
-packet of wrong length too. A good packet is held, and takes effect at the next
+the 13th) is dropped whole and counted as a dropped packet. A run of
+``in_cfg`` bytes without ``in_sor`` outside an open packet counts as one packet
+of wrong length. A good packet is held, and takes effect at the next
 ``in_sof``. A later good packet replaces a held one.
 
 After reset the configuration is N = 128, P = 48, passes = 4, patterns = 8 and
@@ -100,7 +101,9 @@ frame is complete when row R-1 has N bytes, and decoding starts at once.
 
 * Short row. A byte with ``in_sor`` arrives before the current row has N bytes.
   The missing entries are written as fill (byte 0, reliability 0, fill flag),
-  the row is marked failed, and one length error is counted.
+  the row is marked failed, and one length error is counted. A byte with
+  ``in_sor`` that cuts row R-1 short completes the frame, and is then a byte
+  outside it.
 * Long row. More than N bytes arrive without ``in_sor``. The extra bytes are
   discarded, the row is marked failed, and one length error is counted for the
   row.
@@ -110,14 +113,18 @@ frame is complete when row R-1 has N bytes, and decoding starts at once.
   The byte with ``in_sof`` then starts the next frame.
 * Bytes outside a frame (before the first ``in_sof``, or after a frame is
   complete and before the next ``in_sof``) are discarded. Each run of such bytes
-  that holds at least one byte with ``in_sor`` counts one length error.
+  that holds at least one byte with ``in_sor`` counts one length error. The
+  bytes outside frames from one frame's completion or abort to the next
+  ``in_sof`` form one run, whatever packets or ``demod_rst_n`` come between
+  them.
 
 Each row's CRC is checked while it loads, one byte a cycle, and its pass or fail
 goes into the row status. The counters of dropped packets and length errors run
 from one frame's completion to the next. When a frame is complete they are
 copied into its trailer and cleared, so a frame's trailer counts its own length
 errors and every packet and length error seen since the frame before it was
-complete.
+complete. A packet cut by the byte that completes a frame counts in that
+frame's trailer.
 
 Frame store
 -----------
@@ -219,7 +226,8 @@ ceil((N - 2)/4) words of the row's RS columns. The first byte of a row is in
 is padded with zero bytes. ``out_sof`` marks the first word of the frame,
 ``out_sor`` and ``out_eor`` the first and last word of a row (both on a row of
 one word), and ``out_row_err`` comes with ``out_eor`` when the row still fails
-its CRC.
+its CRC. ``out_row_err`` is low on every other word, and ``out_sof``,
+``out_sor``, ``out_eor`` and ``out_row_err`` are low on trailer words.
 
 Three trailer words follow, each with ``out_trailer`` high:
 
@@ -250,13 +258,16 @@ other domain's clock.
   request two to three ``core_clk`` cycles later, empties the FIFO's read side
   and, if a frame is being loaded and still waits for bytes, aborts it: the
   frame is discarded without output and counted as one length error in the
-  next frame's trailer. A frame whose end has already been read (its last
-  byte, or the ``in_sof`` of the next frame) is filled and decoded as usual,
-  and so is a frame that is being decoded or sent. Words written before the
-  reset may still be read in the cycles before the core side sees the request.
+  next frame's trailer. A packet being read is dropped and counted. A frame
+  whose end has already been read (its last byte, or the byte with ``in_sof``
+  or ``in_sor`` that cut it short) is filled and decoded as usual, and so is a
+  frame that is being decoded or sent. The byte that ended a frame waits at
+  the FIFO head until that frame is sent, and ``demod_rst_n`` discards it with
+  the FIFO, uncounted. Words written before the reset may still be read in the
+  cycles before the core side sees the request.
 * ``core_rst_n`` alone. The core side returns to idle with the reset
   configuration, ``out_valid`` is low, and the frame in progress is lost. The
-  demodulator side sees the request within four ``demod_clk`` edges, lowers
+  demodulator side sees the request within four rising ``demod_clk`` edges, lowers
   ``in_ready`` and empties the FIFO's write side. Bytes accepted in that window
   go to the write side, which is not in reset, and are discarded with it.
 * Apart from that window, ``in_ready`` is high only when both sides are out of
@@ -435,8 +446,8 @@ connect to them through via stacks. Metal5 straps, 2.0 um at a 19.2 um pitch,
 cross every Metal4 supply pin of each SRAM (``VDD!``, ``VDDARRAY!``, ``VSS!``)
 in a grid over the macro and connect up to TopMetal1. Over the logic, Metal5
 carries no straps and is left to signals: straps there blocked the rails' via
-stacks to TopMetal1. The static drop is at most 3% per rail, with the feed
-points of ``integration.rst``.
+stacks to TopMetal1. The block's static drop is at most 0.5% per rail, its
+share of the specification's 3%, with the feed points of ``integration.rst``.
 
 Scan
 ----
@@ -495,9 +506,8 @@ Two corners of the definition follow from the decoding rules:
   patterns = 1. Every column is then unsolved, nothing is written, and the
   recheck passes every row. The flag is 0.
 
-The unsolved-column count is cleared only when a pass starts, so after a
-frame without a pass it still holds the previous frame's count. The flag
-looks at it only when a pass ran.
+With no pass run the flag ignores the unsolved-column count, and bits 15:0
+read 0.
 
 Nothing else changes: trailer words 1 and 2, the payload words, the ports and
 their timing, the transfer protocol, the resets, the latency and the scan
