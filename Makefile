@@ -153,6 +153,8 @@ include tests/views/views_lef_spef.mk
 
 include tests/views/views_lib_net.mk
 
+include tests/layout/layout.mk
+
 # release 1.1: the frame-good flag's patched sources, benches and metal fix
 include eco/frame_good.mk
 

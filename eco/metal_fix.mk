@@ -81,6 +81,14 @@ gds-b1: $(LEVEL_B1)/rs_frame_dec.gds
 signoff-sources-1-1: frame-good-sources $(FRAME_GOOD)/rtl/out_unit.sv
 	signoff run signoff/rs_frame_dec_a1.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/sources_1_1
 
+# sign-off's early checks (constraints at every mode and corner) on each
+# level's layout
+.PHONY: early-a1 early-b1
+early-a1: $(LEVEL_A1)/7_1_metal_fix.odb
+	signoff run signoff/rs_frame_dec_a1.toml --early $(LEVEL_A1)/7_1_metal_fix.def --out $(SIGNOFF_OUT)/early-a1
+early-b1: $(LEVEL_B1)/7_1_metal_fix.odb
+	signoff run signoff/rs_frame_dec_b1.toml --early $(LEVEL_B1)/7_1_metal_fix.def --out $(SIGNOFF_OUT)/early-b1
+
 # whole sign-offs of the two levels, one at a time: with their records
 # (--record, into runs/signoff.csv), or with SIGNOFF_BARS=--release in the
 # release run. With --release, a level that has a row in signoff/pending

@@ -37,16 +37,23 @@ done
 # sign-off groups that need only the sources
 step signoff_sources make signoff-sources
 
-# layout through the last stage that the flow reaches, and its checks
+# layout through the last stage that the flow reaches, the judgement of
+# that stage's reports (slack, electrical violators, router markers,
+# unrouted nets) and the judgement's damaged copies, and its checks
 step flow make ci-flow
+step judge_a make judge-a
+step judge_tests make test-judge-layout
 step early make early
 step targets make check-targets
 step equivalence make equivalence
 
-# revision B: the ECO's clock-cell guard, the ECO on the routed database,
-# its layout netlist against revision A's, and the area of its hold cells
+# revision B: the ECO's clock-cell guard, the ECO on the routed database
+# with the judgement of its last round and the early constraint checks on
+# it, its layout netlist against revision A's, and the area of its hold cells
 step revision_b_clock_cells make clock-cells-b
 step revision_b make eco-b
+step judge_b make judge-b
+step early_b make early-b
 step revision_b_equivalence make equivalence-b
 step revision_b_hold_area make hold-area-b
 
@@ -54,7 +61,8 @@ step revision_b_hold_area make hold-area-b
 # new cases fail on the 1.0 RTL where they expect the flag set), the two
 # synthesised netlists compared, sign-off's source groups on the patched
 # design, release 1.0's layouts against their release checksums, the metal
-# fix on both revisions' release 1.0 databases, the spare-cell accounting
+# fix on both revisions' release 1.0 databases with the judgement of each
+# and the early constraint checks on each, the spare-cell accounting
 # with its damaged inputs, the levels' equivalence (patched RTL to a1's
 # layout netlist, b1's to a1's), b1's hold-cell area, and the scan flush of
 # both levels' layout netlists
@@ -69,6 +77,10 @@ step signoff_sources_1_1 make signoff-sources-1-1
 step checksums_1_0 make checksums-1-0
 step metal_fix_a1 make metal-fix-a1 gds-a1
 step metal_fix_b1 make metal-fix-b1 gds-b1
+step judge_a1 make judge-a1
+step judge_b1 make judge-b1
+step early_a1 make early-a1
+step early_b1 make early-b1
 step targets_1_1 make check-targets-a1 check-targets-b1
 step targets_test make test-check-targets
 step equivalence_1_1 make equivalence-a1 equivalence-b1 hold-area-b1

@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG = signoff/rs_frame_dec.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: test bench units model signoff-sources early ci-flow ci signoff
+.PHONY: test bench units model signoff-sources early early-b ci-flow ci signoff
 
 model:
 	python3 -m pytest -q model/
@@ -21,9 +21,13 @@ test: model units bench
 signoff-sources:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/sources
 
-# constraints at every mode and corner on the placed layout
+# constraints at every mode and corner on the placed layout of each level:
+# revision A's placement and revision B's last ECO round here, each metal
+# fix's layout in eco/metal_fix.mk
 early: $(BUILD)/3_2_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_2_place.def --out $(SIGNOFF_OUT)/early
+early-b: $(REVISION_B_FINAL).odb
+	signoff run signoff/rs_frame_dec_b.toml --early $(REVISION_B_FINAL).def --out $(SIGNOFF_OUT)/early-b
 
 # the layout stages that run at every landing: through detailed routing and the ECO
 ci-flow: eco
@@ -63,13 +67,15 @@ signoff-1-0:
 # two netlists compared; the metal fix on each, to GDS and hand-off views
 # (release 1.0's views too, for the comparison); the whole sign-offs of
 # levels a1 and b1, one after the other, with the release bars; then every
-# own check on the two levels. Every step runs, each timed as above, and the
+# own check on the two levels, the judgement of their layouts and the early
+# checks first. Every step runs, each timed as above, and the
 # target fails if any of them failed.
 RELEASE_1_1_TESTS = test frame-good-sources frame-good-model frame-good-bench frame-good-units \
   frame-good-bench-1p0 frame-good-bench-bad-trailer
 RELEASE_1_1_BUILD = eco eco-b checksums-1-0 frame-good-compare metal-fix-a1 gds-a1 metal-fix-b1 gds-b1 \
   views views-b views-a1 views-b1
-RELEASE_1_1_CHECKS = scan-flush-a1 scan-flush-b1 check-targets-a1 check-targets-b1 test-check-targets \
+RELEASE_1_1_CHECKS = judge-a1 judge-b1 early-a1 early-b1 \
+  scan-flush-a1 scan-flush-b1 check-targets-a1 check-targets-b1 test-check-targets \
   equivalence-a1 equivalence-b1 hold-area-b1 \
   check-lef-a1 check-lef-b1 check-spef-a1 check-spef-b1 check-liberty-a1 check-liberty-b1 \
   check-netlist-a1 check-netlist-b1 test-view-checks insertion-delay compare-views-1-1 \

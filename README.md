@@ -164,6 +164,9 @@ Known weaknesses:
   0.126% (B) without them.
 - 157,441 synthesised cells is above the size the plan started from; the plan
   was corrected (`doc/plan.rst`).
+- The layout judgement's unrouted-net test sees a signal net without
+  wiring, not a net whose wiring misses one of its pins; sign-off's lvs and
+  the metal fixes' wiring check (`eco/metal_route.tcl`) see those.
 - Revision B's SRAM clocks on the west stack arrive up to 35 ps later than
   revision A's with the trees unchanged: the ECO's new and rerouted signal
   wires couple to the SRAM trunk (`runs/clock_shift_b.rst`). The ECO keeps
@@ -176,20 +179,34 @@ Known weaknesses:
 
 It runs the reference model's tests, the unit benches, the top-level bench,
 the sign-off groups that need only the sources (lock, design, bench,
-coverage, mutants), the layout flow through detailed routing and its ECO, the early
+coverage, mutants), the layout flow through detailed routing and its ECO, the
+judgement of the ECO's last round, the early
 constraint checks on the placed layout, the floorplan and scan target check,
 the equivalence check of the last netlist against the RTL, and revision B's
-ECO with the test of its clock-cell guard, its equivalence check against
+ECO with the test of its clock-cell guard, the judgement of its last round,
+the early constraint checks on it, its equivalence check against
 revision A and its hold-area check; then the hand-off views of both
 revisions with their read-back checks and the checks' damaged copies, and
 the proofs of the four mutants that the bench cannot see. For release 1.1
 it runs the patched model and benches (and the new cases on the 1.0 RTL,
 which must fail where they expect the flag set), the netlist comparison,
 sign-off's source groups on the patched design, release 1.0's layouts
-against their checksums, both metal fixes, the spare-cell accounting with
+against their checksums, both metal fixes with the judgement of each and
+the early constraint checks on each, the spare-cell accounting with
 its damaged inputs, the levels' equivalence checks, b1's hold-cell area and
 the scan flush of both levels. `.ci/run`
 installs what these use and calls it.
+
+The judgement (`flow/judge_layout.py`, `make judge-a`, `judge-b`,
+`judge-a1`, `judge-b1`) reads the last layout stage's reports of each flow
+and fails on a setup or hold slack below 0 in any scene, a slew,
+capacitance or fanout violator against the level's limits, a detailed-route
+marker left, or a signal net with two or more connections and no wiring,
+unless `signoff/pending` lists the miss as `layout/LEVEL/KIND`; a report
+that is missing or holds a line that it does not read fails too. `make
+test-judge-layout` shows each judgement failing on a damaged copy of
+revision A's reports. The early checks run on every level: `make early`
+(A's placement), `early-b`, `early-a1` and `early-b1`.
 
 Other targets: `make test` (model, unit benches, bench), the flow stages
 `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `gds`, `views`
