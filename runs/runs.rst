@@ -50,9 +50,11 @@ rtl a1, b1 with [[retimed]]: err  e3137bd  sign-off rtl    --      --      --   
 rtl a1 with patience = 4: fails   1eaf08d  sign-off rtl    --      --      --      --        --           ``metal_fix.rst``
 release run 1.1 (2nd), a1: open   d820d46  sign-off        +0.194  0       +0.028  --        --           ``release_1_1.rst``
 release run 1.1 (2nd), b1: open   d820d46  sign-off        +0.221  0       +0.021  --        --           ``release_1_1.rst``
+layout judgement, A, B, a1, b1    921b764  judgement       +0.165  0       +0.023  --        0            ``layout_judgement.rst``
+ir alone at 0.5%, four levels     95111ed  sign-off ir     --      --      --      --        --           ``layout_judgement.rst``
 ================================  =======  ==============  ======  ======  ======  ========  ===========  ==========================
 
 Records: ``trial_synthesis.rst``, ``placement_first.rst``, ``layout_checks.rst``, ``route_first.rst``,
 ``signoff_first.rst``, ``signoff_whole.rst``, ``revision_b.rst``, ``timing_correlation.rst``,
 ``mutant_proofs.rst``, ``closure.rst``, ``release.rst``, ``clock_shift_b.rst``,
-``metal_fix.rst``, ``release_1_1.rst``.
+``metal_fix.rst``, ``release_1_1.rst``, ``layout_judgement.rst``.

@@ -85,14 +85,14 @@ Both levels' figures are from their whole sign-offs in the second 1.1
 release run, at commit d820d46 (`runs/release_1_1.rst`), and equal those
 of the first, at c39b05e; the own checks' rows are from the second run's
 steps. Limits are release 1.0's (B's bars
-for b1).
+for b1), with IR drop at the block's 0.5% share.
 
 | Target | Specification | a1 | b1 | Run | State |
 |---|---|---|---|---|---|
 | Core clock setup, slow corner | 7.692 ns, 0.23 ns uncertainty | +0.194 ns | +0.221 ns | release run 1.1 | closed |
 | Hold at both corners | 40 ps (a1), 60 ps (b1) uncertainty | +0.028 ns | +0.021 ns | release run 1.1 | closed |
 | Max transition | 1.2 ns (a1), 0.75 ns (b1) data | no violation | no violation | release run 1.1 (electrical) | closed |
-| Power, IR drop | 3% per rail | 120.23 mW, ir passes | 120.09 mW, ir passes | release run 1.1 | closed |
+| Power, IR drop | 0.5% per rail, the block's share of 3% | 120.23 mW; 0.086% worst rail | 120.09 mW; 0.126% worst rail | release run 1.1 (power); ir alone at the 0.5% limit (`runs/layout_judgement.rst`) | closed |
 | Metal-only fix | no cell added, moved, resized; Via4 and above held | frozen passes against 1.0 A | frozen passes against 1.0 B | release run 1.1 | closed |
 | Nets rerouted | the fix's only | 85, all on the fix's list | 85, all on the fix's list | `make metal-fix-a1`, `-b1` | closed |
 | Spare cells | used as listed | 40 used, 1,552 left | 40 used, 1,552 left | `make check-targets-a1`, `-b1` | closed |
@@ -119,7 +119,7 @@ figures it repeats. Rows marked B are revision B's.
 | Scan shift modes | 25 MHz, broadcast and serial | setup +1.046 ns, hold +0.029 ns, in both modes | release run, A | closed |
 | Die area | at most 7,250,000 um2 | 7,243,869 um2 (3,104.48 x 2,333.36 um) | release run, A (goals) | closed |
 | Utilisation | 66% to start | core sized at 66%; 74.8% routed with scan, tree, repair and spare cells | release run, A | as planned |
-| Static IR drop | 3% per rail | 0.086% (1.03 mV) at the chip's strap crossings | release run, A | closed |
+| Static IR drop | 0.5% per rail, the block's share of 3% | 0.086% (1.03 mV) at the chip's strap crossings; B 0.126% (1.51 mV) | ir alone at the 0.5% limit, A and B (`runs/layout_judgement.rst`) | closed |
 | Frame throughput | at most 135,000 cycles | 131,773 cycles | bench `workload`, release run, A | closed |
 | Cells | about 110,000 planned, 220,000 ceiling | 157,441 synthesised; 196,357 placed, 1,990 of them spare cells | release run, A | size corrected in `doc/plan.rst` |
 | Spare cells | about 1% of the cells | 199 groups of ten, 1,990 cells (1.0%) by region | `make check-targets`, release run | closed |
