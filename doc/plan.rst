@@ -267,9 +267,10 @@ other domain's clock.
   cycles before the core side sees the request.
 * ``core_rst_n`` alone. The core side returns to idle with the reset
   configuration, ``out_valid`` is low, and the frame in progress is lost. The
-  demodulator side sees the request within four rising ``demod_clk`` edges, lowers
-  ``in_ready`` and empties the FIFO's write side. Bytes accepted in that window
-  go to the write side, which is not in reset, and are discarded with it.
+  demodulator side sees the request within four rising ``demod_clk`` edges,
+  lowers ``in_ready`` and empties the FIFO's write side. Bytes accepted in that
+  window go to the write side, which is not in reset, and are discarded with
+  it.
 * Apart from that window, ``in_ready`` is high only when both sides are out of
   reset and each side has seen the other's last reset end. Each side clears
   its FIFO pointer only once the other side has acknowledged and shows a zero
