@@ -117,3 +117,9 @@ b1     B1_VDD                 B1_VSS                 B1_TIME
 Each level's worst rail is within the 0.5% share, by a factor of four or
 more. A and a1 read alike, and so do B and b1: the metal fix moves no cell
 and changes no supply wire.
+
+CI from a fresh clone of commit 921b764 with an empty HOME (``.ci/run``):
+44 passed, 0 failed, 86 min; the new steps ``judge_a`` (3 s),
+``judge_tests`` (31 s), ``judge_b`` (3 s), ``early_b`` (132 s),
+``judge_a1``, ``judge_b1``, ``early_a1`` (126 s) and ``early_b1`` (128 s)
+among them.
