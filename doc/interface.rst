@@ -102,17 +102,26 @@ Event                         What the ports show
                               cleared.
 ``core_rst_n`` rises          The core side leaves reset two or three ``core_clk`` cycles later.
                               The configuration is the reset configuration. ``in_ready`` rises
-                              once the demodulator side has seen the core side's reset end, at
-                              most 6 cycles of each clock after ``core_rst_n`` rises.
+                              once the demodulator side has seen the core side's reset end.
 ``demod_rst_n`` low           ``in_ready`` is low at once. A frame being loaded that still waits for
                               bytes is aborted and counted as one length error in
                               the next trailer. A frame being
                               decoded or sent goes on to its last trailer word.
 ``demod_rst_n`` rises         ``in_ready`` rises once both sides have seen each other's resets
-                              end, at most 9 ``demod_clk`` plus 4 ``core_clk`` cycles after
-                              ``demod_rst_n`` rises. A byte offered in the first cycle in which
-                              ``in_ready`` is high is taken.
+                              end. A byte offered in the first cycle in which ``in_ready`` is
+                              high is taken.
 ============================  ======================================================================
+
+``in_ready`` rises at most 12 ``demod_clk`` plus 4 ``core_clk`` cycles, or
+8 ``demod_clk`` plus 11 ``core_clk`` cycles if that is longer, after the later
+of the two reset pins rises. The bound holds at any ratio of the two clocks,
+for any pulse width and order of the two resets, and it counts the extra cycle
+that each synchroniser on the way may take. The first figure covers the
+handshake on the core side's request, which the demodulator side answers once
+it has left reset. The second covers the handshake on the demodulator side's
+request, which the core side answers once it has left reset, and whose last
+step (the core side's acknowledgement falling) crosses back to the
+demodulator side.
 
 No port accepts a transfer while the logic behind it is in reset: the west
 port's logic is the demodulator side of the FIFO, and the east port's is the
